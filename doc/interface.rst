@@ -1,0 +1,354 @@
+Wodonga-XF interface
+====================
+
+Wodonga-XF has one clock, ``clk``, at 1.0625 GHz, and one synchronous active-low
+reset, ``rst_n``. This document gives what is seen at the ports of the core
+(``xf_core``) and of the station partition (``xf_station``): ports, packet
+formats, registers, reset, the outcome wherever two requests meet, and every
+error outcome. The function behind the ports, with the sample-level
+definitions, is in the Wodonga-XF plan.
+
+Cycle numbers in this document are cycles at the ports of ``xf_core``. The
+cycle in which the first sample of frame F is on ``lane_data`` is called
+S(F). Frame phase p of frame F is cycle S(F) + p.
+
+Sample codes
+------------
+
+Every 2-bit sample, real or one half of a complex sample, uses the same code.
+
+===== ===== =======
+sign  mag   value
+===== ===== =======
+0     0     +1
+0     1     +3
+1     0     -1
+1     1     -3
+===== ===== =======
+
+The code is ``{sign, mag}``, with ``sign`` in the upper bit. A complex sample
+is 4 bits: the real code in bits 1:0 and the imaginary code in bits 3:2.
+
+Core ports
+----------
+
+===================== ===== ===== ==== ==============================================
+Port                  Dir   Width Edge Function
+===================== ===== ===== ==== ==============================================
+``clk``               in    1     west clock, 941 ps in functional mode
+``rst_n``             in    1     west synchronous reset, active low
+``lane_data``         in    16    west one real sample per station per cycle,
+                                       station s on bits 2s+1:2s
+``lane_frame``        in    1     west frame mark, high with the first sample of a
+                                       frame
+``cmd_tdata``         in    64    east command stream data
+``cmd_tvalid``        in    1     east command beat valid
+``cmd_tlast``         in    1     east last beat of a command packet
+``cmd_tready``        out   1     east core accepts a command beat
+``res_tdata``         out   64    east result stream data
+``res_tvalid``        out   1     east result beat valid
+``res_tlast``         out   1     east last beat of a result packet
+``res_tready``        in    1     east receiver accepts a result beat
+``scan_en``           in    1     west scan shift enable
+``scan_in``           in    36    west scan chain inputs
+``scan_out``          out   36    west scan chain outputs
+===================== ===== ===== ==== ==============================================
+
+Both streams follow AXI4-Stream: a beat moves in a cycle where valid and
+ready are both high. ``res_tvalid`` never waits for ``res_tready``, and the
+core never withdraws a result beat once it has raised ``res_tvalid`` unless
+it is reset. ``cmd_tready`` is high in every cycle outside reset, so the
+command stream never sees back-pressure from a running core.
+
+Scan chains 0 to 31 are the partitions' chains, partition s on chains 4s to
+4s+3, and chains 32 to 35 hold the top's own flops. Scan flops invert, so a
+chain with an odd number of flops returns the complement of what was shifted
+in. With ``scan_en`` low the scan inputs are ignored and ``scan_out`` is of no
+functional meaning.
+
+Command packets
+---------------
+
+Bit 63 of ``cmd_tdata`` marks a header. It is 1 in the first beat of every
+packet and 0 in every other beat. The header gives the type in bits 62:60
+and the packet length in beats, header included, in bits 59:56.
+
+Model packet, 5 beats, one station's delay and phase model for a target frame:
+
+===== ======== ==========================================================
+Beat  Bits     Field
+===== ======== ==========================================================
+0     63       1
+0     62:60    type, 1
+0     59:56    length, 5
+0     50:48    station
+0     31:0     target frame number
+1     31:0     delay in samples, unsigned, 13 integer and 19 fraction bits
+2     31:0     delay rate, two's complement, same units, per frame
+3     31:0     phase at the first sample of the target frame, in units of
+               2^-32 turn
+4     31:0     phase rate, two's complement, 2^-32 turn per sample
+===== ======== ==========================================================
+
+Configuration packet, 4 beats, the complete correlator configuration for a
+target integration:
+
+===== ======== ==========================================================
+Beat  Bits     Field
+===== ======== ==========================================================
+0     63       1
+0     62:60    type, 2
+0     59:56    length, 4
+0     55       run: 1 to start or continue integrating, 0 to stop
+0     53:40    integration length in frames, minus one (1 to 16,384)
+0     15:0     target integration number
+1     59:0     chains 0 to 14, chain 15(b-1)+i in bits 4i+3:4i of beat b
+2     59:0     chains 15 to 29
+3     39:0     chains 30 to 39
+===== ======== ==========================================================
+
+Chain 5s+c is chain c of station s. Each chain's 4 bits are the source
+station in bits 2:0 and, in bit 3, concatenation with the previous chain of
+the same station. Bit 3 of chain 0 of each station is ignored, since groups
+never cross partitions. The source of a concatenated chain is ignored, since
+it takes the stream from its neighbour.
+
+All other bits of both packet types are reserved and ignored, apart from bit
+63, which must be 0 in every beat after the header.
+
+Result packets
+--------------
+
+After every integration the core sends one chain packet for each of the 40
+chains, in the order station 0 to 7 and chain 0 to 4, and then one status
+packet. Each packet is sent whole: once ``res_tvalid`` has risen for its
+header, its beats follow as fast as ``res_tready`` allows.
+
+Chain packet, 1 + ``LAGS`` beats:
+
+===== ======== ==========================================================
+Beat  Bits     Field
+===== ======== ==========================================================
+0     63       1
+0     62:60    type, 1
+0     59:57    station
+0     56:54    chain within the station
+0     53:51    source station of the chain's group
+0     50:48    group size n, in chains (1 to 5)
+0     47:40    lag of the first data beat, two's complement
+0     39:35    number of data beats (``LAGS``)
+0     34:21    integration length in frames, minus one
+0     15:0     integration number
+1+i   31:0     real part of the sum at lag (first lag + i), two's complement
+1+i   63:32    imaginary part of that sum, two's complement
+===== ======== ==========================================================
+
+A group of n chains that starts at chain c0 covers lags -n·``LAGS``/2 to
+n·``LAGS``/2-1, and chain c0+j carries lags j·``LAGS``-n·``LAGS``/2 onwards.
+The header fields are those of the configuration that the integration ran
+with, whatever has been committed since. Unused bits are 0.
+
+Status packet, 1 beat:
+
+======== ==========================================================
+Bits     Field
+======== ==========================================================
+63       1
+62:60    type, 2
+55:48    station-frames whose integer delay was clamped
+47:40    chain packets of this integration dropped by overrun
+39:32    malformed command packets
+31:24    late command packets
+23:16    frame marks off schedule, missing marks included
+15:0     integration number
+======== ==========================================================
+
+The four event counts (clamped delays, malformed and late packets, marks)
+cover the events from the previous status snapshot to this integration's
+snapshot, which is taken at its last boundary. An event in the 16 cycles
+before a boundary may be counted in either packet. Each count saturates at
+255. If a readout ends before the status packet of the previous one could be
+built, one status packet reports both: it carries the newer integration
+number and the sums of their counts.
+
+Register bus of the partition
+-----------------------------
+
+The top writes the partitions' shadow registers over one bus. A write takes
+one cycle with ``reg_wen`` high and is taken by the partition whose
+``station_id`` equals ``reg_addr[7:5]``. ``reg_addr[4:0]`` selects the register.
+There is no read-back.
+
+===== =============== ======== =============================================
+Index Name            Commit   Fields
+===== =============== ======== =============================================
+0     ``CHAIN_CFG``   swap     bits 4c+3:4c chain c (concatenation, source),
+                               bit 20 run
+1     ``DELAY``       strobe   bits 12:0 integer delay, bits 15:13 fraction
+                               index
+2     ``PHASE``       strobe   phase at the first sample of the frame
+3     ``RATE``        strobe   phase rate per sample
+===== =============== ======== =============================================
+
+A write to any other index is ignored. Each register has a shadow, which the
+bus writes, and an active copy. ``CHAIN_CFG`` is copied at ``frm_swap``, the
+others at every ``frm_strobe``, each at the point in the pipeline where the
+first sample of the new frame arrives. Reset values: ``CHAIN_CFG`` 0 (stopped,
+every chain single on source 0), ``DELAY`` integer 320 and fraction 0,
+``PHASE`` 0, ``RATE`` 0.
+
+Partition ports
+---------------
+
+Every port lies on the partition's spine-facing edge and is registered inside
+the partition, and every top signal to or from a partition is registered in
+the spine.
+
+================ ===== ===== =====================================================
+Port             Dir   Width Function
+================ ===== ===== =====================================================
+``clk``          in    1     clock
+``rst_n``        in    1     reset from the top's reset pipeline
+``station_id``   in    3     station number, tied in the top
+``smp_data``     in    2     the station's sample stream
+``frm_strobe``   in    1     high with the first sample of every frame
+``frm_swap``     in    1     high with ``frm_strobe`` at an integration boundary
+``bc_out``       out   4     corrected complex sample of this station
+``bc_in``        in    32    corrected samples of all stations, station s on
+                             bits 4s+3:4s, this station's own included
+``reg_wen``      in    1     register write
+``reg_addr``     in    8     station in 7:5, register index in 4:0
+``reg_wdata``    in    32    write data
+``rd_en``        in    1     start of a readout fetch
+``rd_addr``      in    8     word address of the fetch's first word
+``rd_data``      out   64    fetched word, 0 while ``rd_valid`` is low
+``rd_valid``     out   1     ``rd_data`` holds a fetched word
+``scan_en``      in    1     scan shift enable
+``scan_in``      in    4     scan chain inputs
+``scan_out``     out   4     scan chain outputs
+================ ===== ===== =====================================================
+
+The partition's sample stream, strobe and swap arrive with equal latency from
+the lane ports, so ``frm_strobe`` is high at the partition's input register in
+the cycle that holds the first sample of a frame. ``bc_out`` carries the
+corrected sample a fixed number of cycles after its input sample, the same in
+every partition. The hub returns every partition's ``bc_out`` to all eight
+``bc_in`` ports one register later, so all eight streams reach the chains of
+every partition on the same cycle.
+
+A readout fetch starts with a one-cycle ``rd_en`` and returns ``LAGS`` words,
+from ``rd_addr`` upwards, out of the bank of the last completed integration.
+Each word comes with one cycle of ``rd_valid``, in address order, with idle
+cycles between words wherever the drain holds the SRAM port. The top issues a
+new fetch only after the last word of the previous one. A fetch that arrives
+before the bank's final drain write is held until that write, so no word
+without its last dump is ever returned. Words are 32-bit real in 31:0 and
+32-bit imaginary in 63:32, and chain c's lag tap k (k = 0 to ``LAGS``-1) lies at
+word c·``LAGS``+k.
+
+Reset
+-----
+
+``rst_n`` is sampled by a register in the top and passes a pipeline of equal
+depth to every partition, so the whole core leaves reset in one cycle. While
+``rst_n`` is low, and until that pipeline has released:
+
+- ``cmd_tready`` is low, so no command beat is accepted;
+- ``res_tvalid`` is low from the second cycle of ``rst_n`` low;
+- lane samples and frame marks are ignored;
+- the partitions accept no register write and no fetch.
+
+Let R be the first cycle with ``rst_n`` high. ``cmd_tready`` rises in cycle
+R+4, and that cycle is also the first in which a command beat is accepted and
+a frame mark is seen. Reset leaves the frame counter unaligned, the frame
+number at -1 (all ones), every model and shadow register at its default, the
+command counters at 0 and the correlator stopped. The delay lines start
+writing with the first sample after reset.
+
+A reset in mid-packet abandons a result packet without ``res_tlast``. The
+receiver sees the words sent so far, then ``res_tvalid`` low for the rest of
+the reset, and after reset the next packet starts with a header. The chip's
+reset controller resets the core and informs the receiver, which discards a
+packet that has no ``res_tlast`` when the core's reset starts. A command packet
+cut short by reset is lost. After reset the parser discards beats with bit 63
+low until it sees a header, so the rest of a packet that the fabric was
+sending at the time of the reset is never decoded as a new command.
+
+Frame marks
+-----------
+
+The first frame mark after reset aligns the frame counter: it starts frame 0.
+The counter then runs freely, and frame F+1 starts 4,096 cycles after frame
+F. A mark is on schedule when it comes at frame phase 0. A mark at any other
+phase, and a phase 0 without a mark, is counted as off schedule once the
+counter runs. While the correlator is stopped and no start has been decided,
+an off-schedule mark also realigns the counter: the mark starts the next
+frame, whose number is one more than that of the frame it cut short. A
+realignment clears every station's loaded model (see the plan's Start section),
+so no integration can start on a model stepped across a cut frame. While an
+integration runs, or once a start has been decided, marks are never acted on.
+
+When requests meet
+------------------
+
+=============================================== ==================================================
+Requests                                        Outcome
+=============================================== ==================================================
+Model packet and the engine's step              A model packet for frame F is taken if its last beat
+                                                is accepted before S(F-1). The engine reads it at
+                                                phase 64 of frame F-1 and writes frame F's values in
+                                                phases 64 to 1,087. Later packets for F are late.
+Two model packets for one station               The later one replaces a pending one that the
+                                                engine has not yet read. No count.
+Configuration packet and a boundary             A packet for the integration that starts at S(F) is
+                                                taken if its last beat is accepted before S(F-1).
+                                                The top writes the partitions' shadows in phases
+                                                1,088 to 1,151 of frame F-1, and all eight commit at
+                                                the same ``frm_swap``. A later one is late.
+Two configuration packets                       One pending slot. The later packet replaces the
+                                                pending one. No count.
+Start and the frame schedule                    The start is decided at phase 3,968 of frame F-1 for
+                                                a start at S(F). After that marks are not acted on.
+Packetizer fetch and the drain                  The drain has the SRAM port. A fetch waits for free
+                                                cycles and never splits a drain.
+Readout and the next bank swap                  No fetch starts in the 128 cycles before a
+                                                ``frm_swap``. At that point every packet of the
+                                                readout not yet fetched is dropped and counted. A
+                                                fetch already started finishes, and its packet is
+                                                sent whole.
+Result back-pressure and the packet buffer      The packetizer holds one packet. It fetches the next
+                                                only when the held packet has gone out.
+Register write and commit in one cycle          The commit copies the old shadow value. The engine
+                                                and configuration windows never write in the cycles
+                                                of a commit.
+=============================================== ==================================================
+
+Errors
+------
+
+=============================================== ==================================================
+Error                                           Outcome
+=============================================== ==================================================
+Unknown type, or a length field that differs    Dropped whole at its ``cmd_tlast``, counted as
+from the type's length                          malformed.
+``cmd_tlast`` before the last beat              The packet ends there. Dropped, counted as
+                                                malformed.
+No ``cmd_tlast`` on the last beat               Beats are discarded up to and including the next
+                                                ``cmd_tlast``. Dropped, counted as malformed.
+Bit 63 high in a beat after the header          Discarded up to the next ``cmd_tlast``. Counted as
+                                                malformed.
+Bit 63 low at packet start                      The beat is discarded, without a count, and the
+                                                parser waits for a header.
+Model packet for a frame whose deadline has     Dropped, counted as late. The deadline is S(F-1),
+passed                                          so a target at or before the next frame is late.
+Configuration packet for an integration that    Dropped, counted as late. While stopped every target
+has started or whose deadline has passed        number is taken.
+Frame mark off schedule, or missing             Counted. Realigns the counter only while stopped
+                                                and before a start is decided.
+Integer delay outside 320 to 7,935              The engine clamps it to the range for that frame and
+                                                counts one clamped station-frame. The model state
+                                                keeps its unclamped value.
+Readout overrun                                 Packets not yet fetched 128 cycles before the swap
+                                                that reuses the bank are dropped whole and counted
+                                                in the integration's status packet.
+=============================================== ==================================================

@@ -1,0 +1,279 @@
+Wodonga-XF plan
+===============
+
+Wodonga-XF is the eight-station XF (lag) correlator core of the array
+correlator, in ASAP7 at 1.0625 GHz (941 ps). Every cycle each of eight stations
+delivers one 2-bit real sample. Each station's stream is delayed by an integer
+number of samples in an SRAM delay line, corrected by a fractional-delay
+interpolator and a fringe rotator, and sent as a 2-bit complex sample to all
+eight station partitions. Each partition owns five lag chains that correlate
+its own corrected stream against any station's stream and accumulate the lag
+products in SRAM. The top holds the delay and phase model engine, the command
+parser and the result packetizer.
+
+The design has two levels. The station partition ``xf_station`` is hardened
+once and placed eight times. The top ``xf_core`` places the partitions and its
+own logic on a horizontal spine. Ports, packet formats, registers, reset and
+error outcomes are in the Wodonga-XF interface document. This plan gives the
+function at sample level, the pipeline and frame schedule, and the floorplan,
+clocking and budgets.
+
+Sizes
+-----
+
+The lags per chain, ``LAGS``, is the sizing parameter, set in ``xf_pkg``. The
+figures below are for 16 lags.
+
+======================== ======================= =====================================================
+Item                     Value                   Derivation
+======================== ======================= =====================================================
+Clock                    941 ps                  one sample per station per cycle
+Frame                    4,096 cycles            model update and integer delay commit
+Dump interval            512 cycles              8 dumps per frame
+Lag products             640 per cycle           8 stations x 5 chains x 16 lags
+Sample levels            -3, -1, +1, +3          2-bit sign and magnitude
+Product range            -18 to +18              re = ar·br + ai·bi, im = ai·br - ar·bi
+Pre-accumulator          15 bits signed          512 x 18 = 9,216 < 2^14
+Accumulator              32 bits re, 32 bits im  one 64-bit SRAM word per lag
+Longest integration      16,384 frames (63 ms)   8 x 9,216 x 16,384 = 1.21e9 < 2^31
+Delay line               8,192 samples           256 words of 32 samples
+Accumulator SRAM         2 banks of 128 words    5 x ``LAGS`` <= 90 words a bank
+Legal integer delay      320 to 7,935 samples    see Delay line
+======================== ======================= =====================================================
+
+Each partition holds two ``fakeram_256x64`` macros, one for the delay line and
+one for the accumulator, so the core holds 16. The kit ships this macro with a
+typical-corner Liberty only. Sign-off derates it by 10%, and every figure that
+rests on its timing or power is an estimate.
+
+Function
+--------
+
+This section defines every value that reaches ``res_tdata``. The reference
+model (``model/``) implements it, and the testbench compares every result
+packet with the model's.
+
+Sample streams
+~~~~~~~~~~~~~~
+
+All streams are indexed by the core cycle in which a sample is on the lane
+ports. x_s[n] is station s's sample on ``lane_data`` in cycle n, as a value
+-3, -1, +1 or +3. Frame F covers cycles S(F) to S(F)+4,095. Every per-frame
+quantity below (delay, fraction, phase and rate) is the one committed for the
+frame that contains the output index n.
+
+Delay and interpolation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With integer delay D and fraction index f (0 to 7) for station s in the frame
+of n, the interpolator output is
+
+    z_s[n] = h_f[0]·x_s[n-D] + h_f[1]·x_s[n-D-1] + h_f[2]·x_s[n-D-2] + h_f[3]·x_s[n-D-3]
+
+All four taps use the delay of the frame of n, so the output moves to a new
+delay in one step at a frame boundary, with no mixture of old and new
+samples. The coefficients are cubic Lagrange weights for a delay of
+1 + f/8 samples, scaled by 32 and rounded, with sets 3 and 5 corrected so that
+every set sums to 32. The total delay of the stream is therefore
+D + 1 + f/8 samples.
+
+===== ===== ===== ===== =====
+f     h[0]  h[1]  h[2]  h[3]
+===== ===== ===== ===== =====
+0     0     32    0     0
+1     -1    30    4     -1
+2     -2    26    9     -1
+3     -2    22    14    -2
+4     -2    18    18    -2
+5     -2    14    22    -2
+6     -1    9     26    -2
+7     -1    4     30    -1
+===== ===== ===== ===== =====
+
+z lies within ±120 and needs 8 bits.
+
+Phase and rotation
+~~~~~~~~~~~~~~~~~~
+
+The phase of sample n in frame F is
+
+    θ_s[n] = phase_s(F) + (n - S(F))·rate_s(F)   (mod 2^32)
+
+The table index is i = θ[31:26]. The tables hold C[i] = round(7·cos(2πi/64))
+and S[i] = round(7·sin(2πi/64)), 4-bit signed. The rotation multiplies by
+exp(-jθ):
+
+    v_re = z·C[i],   v_im = -z·S[i]
+
+Each part lies within ±840 and is requantized to a 2-bit code: the sign bit is
+1 for v < 0, and for v = 0 it is the sign of x_s[n-D-1], the interpolator's
+main tap. The magnitude bit is 1 for |v| >= 256. An exact zero thus goes to +1
+or -1 with the sign of the input, so that a station at phase 0, whose
+imaginary part is always 0, carries no constant and adds no false correlation
+at any lag. The corrected sample is c_s[n] = q(v_re) + j·q(v_im).
+
+Correlation
+~~~~~~~~~~~
+
+A chain group is a run of n chains (1 to 5) of one station, started by a chain
+whose concatenation bit is 0 and continued by the chains after it whose bit is
+1. Its source is the source field of its first chain. Let a = c_own, the
+partition's own corrected stream, and b = c_src, the source's stream, which
+may be the same station. The group's taps are numbered k = 0 to n·``LAGS``-1,
+chain c0+j holding taps j·``LAGS`` to j·``LAGS``+``LAGS``-1, and its own-stream
+depth is d = n·``LAGS``/2.
+
+Integration I covers the output indices u from U0 = S(F_first) to
+U1 = S(F_last)+4,095. Tap k contributes at index u when u - U0 >= k, and its
+product is a[u-d]·conj(b[u-k]). The sum at lag l = k - d is
+
+    V[l] = Σ_{u = U0+k}^{U1} a[u-d]·conj(b[u-k])
+
+with a·conj(b) = (ar·br + ai·bi) + j(ai·br - ar·bi). Lags run from -d to d-1.
+Lag l pairs the own sample at t with the source sample at t-l, so a signal
+that reaches the source station l samples before the own station peaks at
+lag l.
+
+The condition u - U0 >= k masks, in the first n·``LAGS``-1 cycles of every
+integration, the taps that still hold samples from before it. Every
+integration therefore depends only on samples from its own span, whatever
+sources or groups ran before. The sums are exact: no product or sum ever
+overflows its register, so the pre-accumulator and dump timing does not show
+in the results.
+
+Model engine
+~~~~~~~~~~~~
+
+The engine holds, for each station, a model state (delay, delay rate, phase,
+phase rate) valid for one frame, and a pending model packet. For each frame F
+it computes the next state from the state of frame F-1:
+
+- if a pending packet targets F, the state becomes the packet's fields, and
+  the station is marked loaded;
+- otherwise delay += delay rate and phase += 4,096·phase rate, both modulo
+  2^32, and the phase rate stays.
+
+The frame's integer delay D is delay[31:19], clamped to 320 to 7,935 (each
+clamp is counted), and f is delay[18:16]. The phase and rate are used as
+they stand. After reset the state is delay 320·2^19, phase 0 and both rates
+0. A pending packet whose frame passes without being read is dropped as late.
+A station's phase is continuous across frames whenever its model is, because
+the NCO reaches phase(F-1) + 4,096·rate at the boundary, which is exactly the
+stepped phase.
+
+Integrations and frames
+-----------------------
+
+Start
+~~~~~
+
+After reset the correlator is stopped. A configuration packet with run set
+starts it: the first integration starts at the first frame boundary S(F) for
+which all of the following hold, checked at phase 3,968 of frame F-1:
+
+- the packet's last beat was accepted before S(F-1);
+- S(F) - R >= 8,320, where R is the first cycle of ``rst_n`` high, so that at
+  least 8,192 samples have been written since reset and no integration reads
+  a delay-line word written before it;
+- all eight stations are loaded with models that take effect at frame F or
+  earlier, loaded since the last realignment of the frame counter.
+
+The first integration gets the packet's target number. A configuration
+packet with run clear while stopped replaces the pending one and starts
+nothing.
+
+Running
+~~~~~~~
+
+Integration I runs from S(F) for its length L_I frames. At its last boundary
+S(F + L_I) the next integration I+1 starts, with the pending configuration if
+that names I+1, or else with the configuration of I. If the pending
+configuration for I+1 has run clear, the correlator stops instead. Integration
+numbers count modulo 2^16. Every boundary, the start and the stop included,
+is a ``frm_swap``: the partitions make the final dump of the ending
+integration, swap banks and commit ``CHAIN_CFG``.
+
+Readout
+~~~~~~~
+
+The readout of integration I starts at its last boundary. The packetizer
+fetches each chain's ``LAGS`` words, holds the whole packet, and sends it. The
+partitions hold fetches until the final drain of the bank has written, about
+200 cycles after the boundary. The readout ends when all 40 chain packets
+have been sent or dropped, and its status packet follows. The first chain
+packet's header is offered on ``res_tvalid`` no later than 400 cycles after
+the boundary, and with ``res_tready`` high the whole readout, status packet
+included, is sent within 3,000 cycles of the boundary, so it completes within
+the shortest integration. A readout that is still running 128 cycles before the
+next ``frm_swap`` is cut off there (see the interface's Errors section).
+
+Frame schedule
+~~~~~~~~~~~~~~
+
+============== =============================================================
+Frame phase    Event
+============== =============================================================
+0              frame start: strobe; at a boundary also swap, final dump,
+               configuration commit and status snapshot
+0 + pipeline   partitions commit model values and configuration where the
+               first sample of the frame reaches each unit (last commit point
+               by phase 30 at the partition, see Pipeline)
+64             engine reads pending model packets for the next frame
+64 to 1,087    engine writes the next frame's DELAY, PHASE, RATE (24 writes)
+1,088 to 1,151 configuration writes for a boundary at the next frame start
+every 512      pre-accumulator dump at the chains
+dump + 200     drain of that dump complete
+3,904          partitions fetch the delay-line words for the next frame's delay
+3,968          start decision; readout cut-off if the next frame start is a
+               swap; no fetch starts after it
+4,095          last cycle of the frame
+============== =============================================================
+
+Delay line
+~~~~~~~~~~
+
+The delay line packs 32 samples into each 64-bit word and writes it in the
+first cycle after the word is full, at address (sample index / 32) mod 256. It
+keeps three words of the read side in registers: the word that holds the read
+position n-D, the word before it and the word after it, so the four taps
+x[n-D] to x[n-D-3] are always in registers. Each time the read position
+enters a new word the next word is read. One write and one read per 32 cycles
+leaves the SRAM port free most of the time.
+
+At a delay change the words for the new read position are fetched in advance,
+at phase 3,904 of the previous frame, into a second set of three registers,
+which takes over at the frame boundary. The lower delay limit follows from
+that fetch. The word after the new read position must already be written at
+phase 3,904, that is 192 cycles before the boundary, and it holds samples up to
+63 past the read position, plus the write's latency. So D >= 192 + 64 + 3 =
+259, which we round up to 320 for the port and pipeline registers in front of
+the delay line. The upper limit keeps the read side clear of the write
+pointer: with 256 words, the oldest word still needed must not be rewritten
+before it is read, and 7,935 = 8,192 - 257 leaves eight words for the packing
+register and the read buffer.
+
+Pipeline
+~~~~~~~~
+
+The corrected streams reach every chain on the same cycle. Each stream passes
+the same registers on every path, the partition's own included, which is
+taken back from ``bc_in`` and never used locally.
+
+============ ================================================ =====
+Stage        Register                                         Cycle
+============ ================================================ =====
+Source       ``bc_out`` port register in the sending partition 0
+Spine        hub register in ``bcast_hub``                    1
+Destination  ``bc_in`` port register in the receiving          2
+             partition
+Chain        chain input registers (remote streams) and the   3
+             first register of ``own_delay`` (own stream)
+============ ================================================ =====
+
+The requirement is at most 5 cycles, so two stages are left in reserve. The
+frame strobe leaves one source register in the top, passes the hub and is
+registered at every partition's ``frm_strobe`` port on the same cycle, with
+``frm_swap`` beside it. The lane samples take the same number of stages, so
+strobe and first sample arrive together. Inside the partition each unit takes
+the strobe delayed to the cycle in which the first sample of the new frame
+reaches it.
