@@ -121,8 +121,8 @@ Result packets
 
 After every integration the core sends one chain packet for each of the 40
 chains, in the order station 0 to 7 and chain 0 to 4, and then one status
-packet. Each packet is sent whole: once ``res_tvalid`` has risen for its
-header, its beats follow as fast as ``res_tready`` allows.
+packet. Each packet is sent whole: from its header to its ``res_tlast`` beat,
+``res_tvalid`` is high in every cycle.
 
 Chain packet, 1 + ``LAGS`` beats:
 
@@ -250,16 +250,21 @@ Reset
 -----
 
 ``rst_n`` is sampled by a register in the top and passes a pipeline of equal
-depth to every partition, so the whole core leaves reset in one cycle. While
-``rst_n`` is low, and until that pipeline has released:
+depth to every partition, so the whole core leaves reset in one cycle. Every
+port reacts to reset one cycle late, because ``rst_n`` is registered before it
+acts. Let R be the first cycle with ``rst_n`` high. From the second cycle of
+``rst_n`` low up to and including cycle R+3:
 
 - ``cmd_tready`` is low, so no command beat is accepted;
-- ``res_tvalid`` is low from the second cycle of ``rst_n`` low;
+- ``res_tvalid`` is low;
 - lane samples and frame marks are ignored;
 - the partitions accept no register write and no fetch.
 
-Let R be the first cycle with ``rst_n`` high. ``cmd_tready`` rises in cycle
-R+4, and that cycle is also the first in which a command beat is accepted and
+A command beat accepted in the first cycle of ``rst_n`` low is lost with its
+packet. A result beat offered in that cycle is not a transfer, even with
+``res_tready`` high.
+
+``cmd_tready`` rises in cycle R+4, and that cycle is also the first in which a command beat is accepted and
 a frame mark is seen. Reset leaves the frame counter unaligned, the frame
 number at -1 (all ones), every model and shadow register at its default, the
 command counters at 0 and the correlator stopped. The delay lines start

@@ -233,24 +233,42 @@ Delay line
 ~~~~~~~~~~
 
 The delay line packs 32 samples into each 64-bit word and writes it in the
-first cycle after the word is full, at address (sample index / 32) mod 256. It
-keeps three words of the read side in registers: the word that holds the read
-position n-D, the word before it and the word after it, so the four taps
-x[n-D] to x[n-D-3] are always in registers. Each time the read position
-enters a new word the next word is read. One write and one read per 32 cycles
-leaves the SRAM port free most of the time.
+cycle after the word is full, at address (sample index / 32) mod 256. The
+write pointer is a free-running sample counter from reset, and the read
+position is the write position less D and a fixed pipeline offset. The read
+side keeps the word that holds the read position and the word after it in
+registers, with the last three samples of the word before, so the four taps
+x[n-D] to x[n-D-3] are always in registers. When the read position enters a
+new word, the word after it is read. One write and one read per 32 cycles
+leave the SRAM port free most of the time. The port is shared in a fixed
+order: the write in its slot, then the running window's fetch, then the
+staged fetch.
 
-At a delay change the words for the new read position are fetched in advance,
-at phase 3,904 of the previous frame, into a second set of three registers,
-which takes over at the frame boundary. The lower delay limit follows from
-that fetch. The word after the new read position must already be written at
-phase 3,904, that is 192 cycles before the boundary, and it holds samples up to
-63 past the read position, plus the write's latency. So D >= 192 + 64 + 3 =
-259, which we round up to 320 for the port and pipeline registers in front of
-the delay line. The upper limit keeps the read side clear of the write
-pointer: with 256 words, the oldest word still needed must not be rewritten
-before it is read, and 7,935 = 8,192 - 257 leaves eight words for the packing
-register and the read buffer.
+Every frame, whether or not the delay changes, the integer delay for the next
+frame is taken from the ``DELAY`` shadow at phase 3,904, and the same three
+words for the next frame's read position are fetched into a second window,
+which takes over at the frame boundary. A write to the integer delay after
+phase 3,904 therefore misses the next frame. The engine's window ends at
+phase 1,087, so it never does this.
+
+The lower limit of the delay comes from the staged fetch. The word after the
+new read position reaches the SRAM at phase 3,908 at the earliest, 188 cycles
+before the frame start. In the worst case the read position is the first
+sample of its word, and the word after it ends 63 samples later. That sample
+is in the port register 63 - D cycles after the frame start, and its word is
+written in the next cycle. A read that meets that write waits one cycle
+behind it, so the fetch sees the new word when D >= 252. We keep 320, which
+leaves 68 cycles of margin. The upper limit is not set by the reads: the
+running window reads the next word at most two cycles after the read position
+enters the word before it, and that word is overwritten 8,254 - D cycles
+later, so any delay up to 8,251 would work. The limit of 7,935 keeps eight
+words in reserve. A trial with the worst word alignment forced passed at
+D = 252 and failed at 251.
+
+The corrected stream is defined only in frames whose previous frame started
+exactly 4,096 cycles earlier. After an irregular frame start, the delay line
+runs that frame with the delay it last fetched, and its first samples are
+undefined. The start rule guarantees regular frames for every integration.
 
 Pipeline
 ~~~~~~~~
@@ -277,3 +295,100 @@ registered at every partition's ``frm_strobe`` port on the same cycle, with
 strobe and first sample arrive together. Inside the partition each unit takes
 the strobe delayed to the cycle in which the first sample of the new frame
 reaches it.
+
+Inside the partition, counted from the cycle in which the ``smp_data`` port
+register holds x[n]:
+
+============================== ============================ =====
+Unit                           Register                     Cycle
+============================== ============================ =====
+port                           ``smp_data`` register        0
+``delay_line``                 four-tap window              3
+``frac_interp``                interpolator output z        4
+``phase_nco``, rotator         ``bc_out``                   6
+============================== ============================ =====
+
+The integer delay takes over at phase 2, the fraction is committed at phase 3
+and the phase and rate at phase 4 of the partition's frame, all well before
+the engine's window opens at phase 64.
+
+Floorplan
+---------
+
+The core is two rows of four partitions on a horizontal spine that carries
+the top logic. Station lanes and the clock enter on the west edge, and the
+command and result streams use the east edge. Every partition puts all of its
+ports on its spine-facing edge, so no signal crosses a channel.
+
+Partition
+~~~~~~~~~
+
+The partition outline is derived from the first synthesis: cell area plus the
+two SRAMs (2 x 16.72 x 42.0 = 1,404 um2) at 56% of the core, at an aspect of
+about 1:2.5, rounded up to a common multiple of the row height (0.270 um) and
+the M5 and M6 pitches so that mirrored copies stay on track. The figures of
+the first synthesis and the outline chosen are in the Sizing section below.
+
+The ports lie on the south edge of the partition master, ordered by interface
+(broadcast, samples and frame, register bus, readout, scan) with ``clk`` in
+the middle. The SRAMs sit on the north edge. The delay-line SRAM is in the
+north-west corner flipped (MY) and the accumulator SRAM in the north-east
+corner (R0), so both pin columns face the channel between them, where the
+delay line, interpolator, rotator and drain logic are placed. The five chains
+lie as bands between the SRAMs and the port strip, in concatenation order. The
+port strip holds the port registers and ``own_delay``.
+
+Top
+~~~
+
+The upper row holds stations 0 to 3 from west to east, placed R0. The lower
+row holds stations 4 to 7, placed MX so that their ports face up. A mirror
+about the x axis keeps the x order of the pins, so one pin plan serves all
+eight copies. The spine (about 30 um) runs between the rows, with
+``lane_ingress`` at the west end, ``bcast_hub``, the reset pipeline and
+``model_engine`` at the centre, and ``cmd_parser`` and ``packetizer`` at the
+east end. The channels between partitions are 6 um wide and the strips at the
+west and east ends 4 um. Rows that short get no tap cells, so they carry hard
+placement blockages and hold only power straps. No signal needs them, because
+every partition port faces the spine. All top pins lie within the spine's span
+on the west and east edges, on M4 and M6.
+
+Clock, power and test
+---------------------
+
+The partition builds its own tree from a ``clk`` pin in the middle of its
+spine edge. The top's tree starts at the west ``clk`` pin, runs along the
+spine, and treats each partition clock pin as a sink with the insertion delay
+of the partition's timing view. Registers on each side of a partition
+boundary must see the clock within 30 ps of each other in flat timing.
+
+Partitions route signals on M1 to M6. Their grid uses M1 rails and M5 and M6
+straps, with supply pins on M6. The top routes signals up to M7 and its grid
+uses M8 and M9, which drop to the partitions' M6 pins. Power enters at
+flip-chip bumps with VDD and VSS each on a 50 um pitch, fed on M9 over the
+area of a 16 um pad. We expect about 15 mW per partition. The 3% IR-drop limit
+is shared out as 0.75% inside a partition, whose drop from its M6 straps to
+the rails is local, and 2.25% in the top, with 2.5 mW per SRAM.
+
+Every flop is a scan flop. ASAP7 scan flops have no asynchronous reset and
+only an inverted output, so resets are synchronous and chains invert. Each
+partition has four chains, balanced and stitched by location. The top brings
+the 32 partition chains straight out to ``scan_in[31:0]`` and
+``scan_out[31:0]`` and stitches its own flops into chains 32 to 35, so no
+chain crosses between levels and no lockup latch is needed. Shift runs at
+100 MHz with ``scan_en`` high, which also holds every clock gate open. Clock
+gates are instantiated through one wrapper around the kit's ICG cell.
+
+Timing budget
+-------------
+
+Setup is signed off at SS (0.63 V, 100 C), hold at SS and FF, with 30 ps setup
+and 8 ps hold uncertainty and 5% OCV on cells and nets. The SRAM has only a
+typical view and is derated by 10%. Of the 941 ps cycle, 30 ps go to
+uncertainty and about 45 ps to the derates, which leaves about 850 ps for
+clock-to-output, logic and setup at SS. The paths we watch first are the
+own-stream fanout, the pre-accumulator add, the SRAM read and 32-bit add in the
+drain, the hub span across the spine, and the packetizer's readout merge.
+Every partition port is registered inside the partition and every top signal
+to or from a partition is registered in the spine, so each boundary path is
+one register-to-register hop across at most half the spine.
