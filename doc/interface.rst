@@ -165,8 +165,9 @@ Bits     Field
 
 The four event counts (clamped delays, malformed and late packets, marks)
 cover the events from the previous status snapshot to this integration's
-snapshot, which is taken at its last boundary. An event in the 16 cycles
-before a boundary may be counted in either packet. Each count saturates at
+snapshot, which is taken at its last boundary S(B). An event in cycles
+S(B)-16 to S(B) may be counted in either packet. A packet is counted as
+malformed or late in the cycle of its ``cmd_tlast``. Each count saturates at
 255. If a readout ends before the status packet of the previous one could be
 built, one status packet reports both: it carries the newer integration
 number and the sums of their counts.
@@ -290,7 +291,9 @@ counter runs. While the correlator is stopped and no start has been decided,
 an off-schedule mark also realigns the counter: the mark starts the next
 frame, whose number is one more than that of the frame it cut short. A
 realignment clears every station's loaded model (see the plan's Start section),
-so no integration can start on a model stepped across a cut frame. While an
+so no integration can start on a model stepped across a cut frame. Pending
+model packets are kept; one whose frame starts before the engine has read it
+is dropped as late. While an
 integration runs, or once a start has been decided, marks are never acted on.
 
 When requests meet
@@ -346,6 +349,10 @@ Bit 63 low at packet start                      The beat is discarded, without a
                                                 parser waits for a header.
 Model packet for a frame whose deadline has     Dropped, counted as late. The deadline is S(F-1),
 passed                                          so a target at or before the next frame is late.
+                                                Before the first mark the frame number is -1, so a
+                                                packet for frame 0 is late. Frame numbers compare
+                                                modulo 2^32 and integration numbers modulo 2^16: a
+                                                target 1 to half the range ahead has not started.
 Configuration packet for an integration that    Dropped, counted as late. While stopped every target
 has started or whose deadline has passed        number is taken.
 Frame mark off schedule, or missing             Counted. Realigns the counter only while stopped

@@ -136,8 +136,10 @@ lag l.
 
 The condition u - U0 >= k masks, in the first n·``LAGS``-1 cycles of every
 integration, the taps that still hold samples from before it. Every
-integration therefore depends only on samples from its own span, whatever
-sources or groups ran before. The sums are exact: no product or sum ever
+integration therefore depends only on source samples from its own span and on
+own samples from the d cycles before it, which use the model of the frame
+before, whatever sources or groups ran before. ``LAGS`` is even (12, 14, 16
+or 18), since d = n·``LAGS``/2. The sums are exact: no product or sum ever
 overflows its register, so the pre-accumulator and dump timing does not show
 in the results.
 
@@ -180,10 +182,19 @@ which all of the following hold, checked at phase 3,968 of frame F-1:
 
 The first integration gets the packet's target number. A configuration
 packet with run clear while stopped replaces the pending one and starts
-nothing.
+nothing. A pending packet with run set that was taken while running, for a
+later integration, and is still pending at a stop starts the correlator again
+by the same rule. Once a start is decided, configuration packets are checked
+as if the first integration had started: one for it is late, one for a later
+integration is taken.
 
 Running
 ~~~~~~~
+
+The top reads the pending configuration at phase 1,088 of frame F-1 for a
+boundary at S(F). A packet naming the integration that starts there leaves the
+slot at that point, so the slot is free for a packet naming a later one, and
+sources can change at every boundary even with one-frame integrations.
 
 Integration I runs from S(F) for its length L_I frames. At its last boundary
 S(F + L_I) the next integration I+1 starts, with the pending configuration if
@@ -205,7 +216,11 @@ packet's header is offered on ``res_tvalid`` no later than 400 cycles after
 the boundary, and with ``res_tready`` high the whole readout, status packet
 included, is sent within 3,000 cycles of the boundary, so it completes within
 the shortest integration. A readout that is still running 128 cycles before the
-next ``frm_swap`` is cut off there (see the interface's Errors section).
+next ``frm_swap`` is cut off there (see the interface's Errors section). While
+a held packet waits for ``res_tready``, no later fetch starts. A readout whose
+cut-off passes meanwhile is dropped whole and reported in the same status
+packet as the held one. Once ``res_tready`` rises, the rest and the status
+packet follow within 3,000 cycles.
 
 Frame schedule
 ~~~~~~~~~~~~~~
@@ -267,8 +282,11 @@ D = 252 and failed at 251.
 
 The corrected stream is defined only in frames whose previous frame started
 exactly 4,096 cycles earlier. After an irregular frame start, the delay line
-runs that frame with the delay it last fetched, and its first samples are
-undefined. The start rule guarantees regular frames for every integration.
+runs that frame with the delay it last fetched, and its first 96 samples or
+so are undefined. An integration needs regular frames from its start on, and
+own samples from the last d <= 40 cycles of the frame before, which are
+defined in either case, because the start rule needs a model loaded after the
+last realignment.
 
 Pipeline
 ~~~~~~~~
