@@ -289,9 +289,10 @@ module xf_core_tb;
       high_run = 0;
     end
 
-    // command stream readiness around reset
+    // command stream readiness around reset; the first cycle of rst_n low is
+    // not judged, since the core only sees the reset through its register
     ready_expected = rst_n && high_run > RELEASE_CYCLES;
-    if (cmd_tready !== ready_expected) begin
+    if (!(!rst_n && low_run == 1) && cmd_tready !== ready_expected) begin
       fail(cycle, $sformatf("cmd_tready is %0b, expected %0b (%0d cycles since rst_n rose)", cmd_tready, ready_expected,
                             high_run - 1));
       return;
