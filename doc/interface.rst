@@ -243,7 +243,11 @@ Each word comes with one cycle of ``rd_valid``, in address order, with idle
 cycles between words wherever the drain holds the SRAM port. The top issues a
 new fetch only after the last word of the previous one. A fetch that arrives
 before the bank's final drain write is held until that write, so no word
-without its last dump is ever returned. Words are 32-bit real in 31:0 and
+without its last dump is ever returned. A fetch whose ``rd_en`` reaches the
+partition's port register no earlier than the cycle before ``frm_swap`` reads
+the integration that ends at that swap. ``rd_addr[6:0]`` selects the word
+within the bank and bit 7 is ignored. The first word comes 6 cycles after
+``rd_en`` at the port, then one word a cycle unless a drain holds the SRAM. Words are 32-bit real in 31:0 and
 32-bit imaginary in 63:32, and chain c's lag tap k (k = 0 to ``LAGS``-1) lies at
 word c·``LAGS``+k.
 

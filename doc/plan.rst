@@ -33,7 +33,7 @@ Dump interval            512 cycles              8 dumps per frame
 Lag products             640 per cycle           8 stations x 5 chains x 16 lags
 Sample levels            -3, -1, +1, +3          2-bit sign and magnitude
 Product range            -18 to +18              re = ar·br + ai·bi, im = ai·br - ar·bi
-Pre-accumulator          15 bits signed          512 x 18 = 9,216 < 2^14
+Pre-accumulator          14 bits, half the sum   every product part is even: 512 x 9 < 2^13
 Accumulator              32 bits re, 32 bits im  one 64-bit SRAM word per lag
 Longest integration      16,384 frames (63 ms)   8 x 9,216 x 16,384 = 1.21e9 < 2^31
 Delay line               8,192 samples           256 words of 32 samples
@@ -327,8 +327,30 @@ port                           ``smp_data`` register        0
 ============================== ============================ =====
 
 The integer delay takes over at phase 2, the fraction is committed at phase 3
-and the phase and rate at phase 4 of the partition's frame, all well before
-the engine's window opens at phase 64.
+and the phase and rate at phase 4 of the partition's frame. ``CHAIN_CFG``
+takes effect in the cycle in which the first sample of the integration is in
+the ``bc_in`` register (phase 9), so that the source select loads it. Masking,
+dumps and the bank swap act one cycle later, at the chain input registers
+(phase 10). All are well before the engine's window opens at phase 64.
+
+The chain side, counted from the same ``smp_data`` register:
+
+============================== ============================ =====
+Stage                          Register                     Cycle
+============================== ============================ =====
+source                         ``bc_out``                   6
+spine                          hub register                 7
+destination                    ``bc_in`` register           8
+chain                          taps[0] and ``own_delay``    9
+pre-accumulate                 pre-accumulators             10
+drain                          word w written back          dump + 5 + 2w
+============================== ============================ =====
+
+A dump's drain writes its last word 2·5·``LAGS`` + 3 cycles after the dump
+(163 at 16 lags), and the final drain of a bank is written 2·5·``LAGS`` + 13
+cycles after ``frm_swap`` at the partition port (173 at 16 lags). The banks
+swap at every ``frm_swap``. A swap that starts the correlator makes no dump,
+and one that stops it makes the final dump and drain.
 
 Floorplan
 ---------
