@@ -329,9 +329,9 @@ port                           ``smp_data`` register        0
 The integer delay takes over at phase 2, the fraction is committed at phase 3
 and the phase and rate at phase 4 of the partition's frame. ``CHAIN_CFG``
 takes effect in the cycle in which the first sample of the integration is in
-the ``bc_in`` register (phase 9), so that the source select loads it. Masking,
+the ``bc_in`` register (phase 8), so that the source select loads it. Masking,
 dumps and the bank swap act one cycle later, at the chain input registers
-(phase 10). All are well before the engine's window opens at phase 64.
+(phase 9). All are well before the engine's window opens at phase 64.
 
 The chain side, counted from the same ``smp_data`` register:
 
