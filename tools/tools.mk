@@ -1,0 +1,19 @@
+# The project's tools: synthesis, place and route, simulation and equivalence
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+SYNTH := gatesyn
+PNR   := laypnr
+SIM   := poppy
+EQUIV := eqcheck
+
+# synthesis of one level, with SYNTH_TOP, SYNTH_FILES, SYNTH_SDC and SYNTH_OUT set
+SYNTH_RUN = $(SYNTH) $(TOOLS_DIR)/synth.tcl
+
+# the layout flow's make takes the place and route tool in place of OpenROAD
+PNR_EXE := $(shell command -v $(PNR))
+
+# equivalence of a netlist with its RTL: writes the job and runs it
+EQUIV_RUN = python3 $(TOOLS_DIR)/equiv.py
+
+TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) --version
