@@ -71,8 +71,7 @@
   "flow": {
     "config": "flow/xf_core/config.mk",
     "sdc": [
-      "constraints/xf_core.func.sdc",
-      "constraints/xf_core.shift.sdc"
+      "constraints/xf_core.func.sdc"
     ]
   },
   "goal": {

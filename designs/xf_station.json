@@ -71,8 +71,7 @@
   "flow": {
     "config": "flow/xf_station/config.mk",
     "sdc": [
-      "constraints/xf_station.func.sdc",
-      "constraints/xf_station.shift.sdc"
+      "constraints/xf_station.func.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,28 @@
+# Abstract and timing views of the placed partition, for the top's floorplan and timing
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# The clock port's driving cell would go into every arc of the view, so it is left out here.
+set views [file normalize $::env(WORK_HOME)/../views]
+file mkdir $views
+set source [open $::env(SDC_FILE)]
+set constraints [open $views/$::env(DESIGN_NAME).views.sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![string match "set_driving_cell*" [string trim $line]]} { puts $constraints $line }
+}
+close $source
+close $constraints
+read_sdc $views/$::env(DESIGN_NAME).views.sdc
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# One corner a session, since a view written with several loaded takes the slow clock-to-output.
+set corner [dict get {WC slow TC typical BC fast} $::env(CORNER)]
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+}
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
