@@ -1,0 +1,53 @@
+# Wodonga-XF: verification, flow and sign-off targets
+
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+
+CASES := workload lags reconfig packets earliest short modelstep marks overrun reset phase0 clamp
+SIGNOFF_JOBS ?= 4
+SO := build/so
+
+.PHONY: help cases check-cases model-test bench unit function-station function-core \
+        function ci
+
+help:
+	@echo "make ci                 what CI runs (model tests, cases, bench, mutants, partition flow, early sign-off)"
+	@echo "make bench              every testbench run on the RTL"
+	@echo "make cases              write tests/cases again from the reference model"
+	@echo "make place-station      partition through placement;  make place-core  top through placement"
+	@echo "make picture-station    layout picture of the placed partition"
+
+# reference model and its cases
+cases:
+	python3 model/gen_cases.py
+
+# The committed cases must be what the generator writes today.
+check-cases:
+	rm -rf build/model/check
+	python3 model/gen_cases.py --out build/model/check
+	diff -r -x README.rst tests/cases build/model/check
+
+model-test:
+	python3 -m pytest -q tests/model
+
+# testbench on the RTL, outside sign-off
+bench:
+	tests/bench/run.sh $(CASES)
+
+unit:
+	tests/unit/front/run.sh
+	tests/unit/station/run.sh
+	tests/unit/top/run.sh
+
+# bench and mutants under the sign-off command, one folder a run
+function-station:
+	signoff run signoff/xf_station.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SO)/xf_station.function
+
+function-core:
+	signoff run signoff/xf_core.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SO)/xf_core.function
+
+function: function-station function-core
+
+ci:
+	scripts/run_ci.sh
