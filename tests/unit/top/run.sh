@@ -1,0 +1,34 @@
+#!/bin/sh
+# Build and run the top's unit testbenches in the simulator
+# (default: cmd_parser model_engine run_control packetizer)
+set -eu
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+cd "$root"
+out=build/top/unit
+mkdir -p "$out"
+
+names=${*:-cmd_parser model_engine run_control packetizer}
+files="$(ls rtl/*_pkg.sv) $(ls rtl/*.sv | grep -v '_pkg\.sv$') $(ls tb/cells/*.sv)"
+
+failed=0
+for name in $names; do
+  log="$out/$name.log"
+  if ! verilator --binary --timing --assert -Wno-fatal --timescale 1ns/1ps \
+      --top-module "${name}_tb" --Mdir "$out/$name" --build-jobs 4 -o "${name}_tb" \
+      $files "tests/unit/top/${name}_tb.sv" > "$out/$name.build.log" 2>&1; then
+    tail -n 20 "$out/$name.build.log"
+    echo "$name: build failed, see $out/$name.build.log"
+    failed=1
+    continue
+  fi
+  "$out/$name/${name}_tb" > "$log" 2>&1 || true
+  if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
+    echo "$name: pass"
+  else
+    echo "$name: FAIL, see $log"
+    grep -v '^- ' "$log" | tail -n 8 | sed 's/^/  /'
+    failed=1
+  fi
+done
+exit $failed
