@@ -21,12 +21,12 @@ Plan review
      - Test or run
    * - DR-1
      - With the remote stream in the taps and the own stream at tap 0, a chain
-       sees only lags 0 to ``LAGS``-1, so a residual delay of -3 samples falls
+       sees only lags 0 to LAGS-1, so a residual delay of -3 samples falls
        outside the window. Station delay offsets cannot centre all 28
        baselines, because the baselines form cycles.
      - high
      - ``own_delay`` gives a group of n chains the own stream at depth
-       n·``LAGS``/2, so the group covers -n·``LAGS``/2 to n·``LAGS``/2-1. The
+       n·LAGS/2, so the group covers -n·LAGS/2 to n·LAGS/2-1. The
        lag convention is fixed in the plan (Correlation).
      - ``test=lags``: correlated stations at known positive and negative
        residual delays, every group size 1 to 5, peaks on the window ends too.

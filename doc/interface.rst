@@ -136,15 +136,15 @@ Beat  Bits     Field
 0     53:51    source station of the chain's group
 0     50:48    group size n, in chains (1 to 5)
 0     47:40    lag of the first data beat, two's complement
-0     39:35    number of data beats (``LAGS``)
+0     39:35    number of data beats (LAGS)
 0     34:21    integration length in frames, minus one
 0     15:0     integration number
 1+i   31:0     real part of the sum at lag (first lag + i), two's complement
 1+i   63:32    imaginary part of that sum, two's complement
 ===== ======== ==========================================================
 
-A group of n chains that starts at chain c0 covers lags -n·``LAGS``/2 to
-n·``LAGS``/2-1, and chain c0+j carries lags j·``LAGS``-n·``LAGS``/2 onwards.
+A group of n chains that starts at chain c0 covers lags -n·LAGS/2 to
+n·LAGS/2-1, and chain c0+j carries lags j·LAGS-n·LAGS/2 onwards.
 The header fields are those of the configuration that the integration ran
 with, whatever has been committed since. Unused bits are 0.
 
@@ -165,9 +165,12 @@ Bits     Field
 
 The four event counts (clamped delays, malformed and late packets, marks)
 cover the events from the previous status snapshot to this integration's
-snapshot, which is taken at its last boundary S(B). An event in cycles
-S(B)-16 to S(B) may be counted in either packet. A packet is counted as
-malformed or late in the cycle of its ``cmd_tlast``. Each count saturates at
+snapshot, which is taken at its last boundary S(B). Snapshots are taken only
+at an integration's last boundary, so events while the correlator is stopped
+go into the next integration's status packet. An event in cycles S(B)-16 to
+S(B) may be counted in either packet. A packet is counted as malformed when
+the parser first sees the fault, which may be before its ``cmd_tlast``, and
+as late in the cycle of its ``cmd_tlast``. Each count saturates at
 255. If a readout ends before the status packet of the previous one could be
 built, one status packet reports both: it carries the newer integration
 number and the sums of their counts.
@@ -191,7 +194,12 @@ Index Name            Commit   Fields
 3     ``RATE``        strobe   phase rate per sample
 ===== =============== ======== =============================================
 
-A write to any other index is ignored. Each register has a shadow, which the
+A write to any other index is ignored. Register-bus phases are counted at the
+partition's input registers: a write made in top phase p is in the partition's
+``reg_wen`` register in the cycle in which its ``smp_data`` register holds the
+sample of phase p. The engine writes station s's ``DELAY`` at phase 68+8s,
+``RATE`` at 70+8s and ``PHASE`` at 72+8s, and the configuration writes station
+s's ``CHAIN_CFG`` at phase 1,089+s. Each register has a shadow, which the
 bus writes, and an active copy. ``CHAIN_CFG`` is copied at ``frm_swap``, the
 others at every ``frm_strobe``, each at the point in the pipeline where the
 first sample of the new frame arrives. Reset values: ``CHAIN_CFG`` 0 (stopped,
@@ -230,8 +238,12 @@ Port             Dir   Width Function
 ================ ===== ===== =====================================================
 
 The partition's sample stream, strobe and swap arrive with equal latency from
-the lane ports, so ``frm_strobe`` is high at the partition's input register in
-the cycle that holds the first sample of a frame. ``bc_out`` carries the
+the lane ports (4 cycles from ``lane_data`` to the partition's ``smp_data``
+register), so ``frm_strobe`` is high at the partition's input register in the
+cycle that holds the first sample of a frame. ``frm_strobe`` is also high at
+frames started by an aligning or realigning mark, and ``frm_swap`` never is.
+``rd_data`` and ``rd_valid`` are 0 from the first cycle after the partition's
+reset, whatever state it powered up in. ``bc_out`` carries the
 corrected sample a fixed number of cycles after its input sample, the same in
 every partition. The hub returns every partition's ``bc_out`` to all eight
 ``bc_in`` ports one register later, so all eight streams reach the chains of
@@ -248,8 +260,8 @@ partition's port register no earlier than the cycle before ``frm_swap`` reads
 the integration that ends at that swap. ``rd_addr[6:0]`` selects the word
 within the bank and bit 7 is ignored. The first word comes 6 cycles after
 ``rd_en`` at the port, then one word a cycle unless a drain holds the SRAM. Words are 32-bit real in 31:0 and
-32-bit imaginary in 63:32, and chain c's lag tap k (k = 0 to ``LAGS``-1) lies at
-word c·``LAGS``+k.
+32-bit imaginary in 63:32, and chain c's lag tap k (k = 0 to LAGS-1) lies at
+word c·LAGS+k.
 
 Reset
 -----
@@ -299,6 +311,9 @@ so no integration can start on a model stepped across a cut frame. Pending
 model packets are kept; one whose frame starts before the engine has read it
 is dropped as late. While an
 integration runs, or once a start has been decided, marks are never acted on.
+A mark in phase 3,968 itself still realigns a stopped counter. A realignment
+does not stop an engine pass under way, so the frame it starts may run with
+mixed model values, and no integration can include it.
 
 When requests meet
 ------------------
@@ -357,8 +372,12 @@ passed                                          so a target at or before the nex
                                                 packet for frame 0 is late. Frame numbers compare
                                                 modulo 2^32 and integration numbers modulo 2^16: a
                                                 target 1 to half the range ahead has not started.
-Configuration packet for an integration that    Dropped, counted as late. While stopped every target
-has started or whose deadline has passed        number is taken.
+Configuration packet for an integration that    Dropped, counted as late. While integration I runs or
+has started or whose deadline has passed        is decided, a packet naming N is late when
+                                                (N - I) mod 2^16 is 0 or at least 2^15, or is 1 once
+                                                the last frame of I has begun. While stopped every
+                                                target number is taken, and a packet accepted in
+                                                phase 3,968 itself is judged as for a stopped core.
 Frame mark off schedule, or missing             Counted. Realigns the counter only while stopped
                                                 and before a start is decided.
 Integer delay outside 320 to 7,935              The engine clamps it to the range for that frame and

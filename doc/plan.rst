@@ -107,7 +107,7 @@ exp(-jθ):
 
 Each part lies within ±840 and is requantized to a 2-bit code: the sign bit is
 1 for v < 0, and for v = 0 it is the sign of x_s[n-D-1], the interpolator's
-main tap. The magnitude bit is 1 for |v| >= 256. An exact zero thus goes to +1
+main tap. The magnitude bit is 1 for abs(v) >= 256. An exact zero thus goes to +1
 or -1 with the sign of the input, so that a station at phase 0, whose
 imaginary part is always 0, carries no constant and adds no false correlation
 at any lag. The corrected sample is c_s[n] = q(v_re) + j·q(v_im).
@@ -119,9 +119,9 @@ A chain group is a run of n chains (1 to 5) of one station, started by a chain
 whose concatenation bit is 0 and continued by the chains after it whose bit is
 1. Its source is the source field of its first chain. Let a = c_own, the
 partition's own corrected stream, and b = c_src, the source's stream, which
-may be the same station. The group's taps are numbered k = 0 to n·``LAGS``-1,
-chain c0+j holding taps j·``LAGS`` to j·``LAGS``+``LAGS``-1, and its own-stream
-depth is d = n·``LAGS``/2.
+may be the same station. The group's taps are numbered k = 0 to n·LAGS-1,
+chain c0+j holding taps j·LAGS to j·LAGS+LAGS-1, and its own-stream
+depth is d = n·LAGS/2.
 
 Integration I covers the output indices u from U0 = S(F_first) to
 U1 = S(F_last)+4,095. Tap k contributes at index u when u - U0 >= k, and its
@@ -134,12 +134,12 @@ Lag l pairs the own sample at t with the source sample at t-l, so a signal
 that reaches the source station l samples before the own station peaks at
 lag l.
 
-The condition u - U0 >= k masks, in the first n·``LAGS``-1 cycles of every
+The condition u - U0 >= k masks, in the first n·LAGS-1 cycles of every
 integration, the taps that still hold samples from before it. Every
 integration therefore depends only on source samples from its own span and on
 own samples from the d cycles before it, which use the model of the frame
 before, whatever sources or groups ran before. ``LAGS`` is even (12, 14, 16
-or 18), since d = n·``LAGS``/2. The sums are exact: no product or sum ever
+or 18), since d = n·LAGS/2. The sums are exact: no product or sum ever
 overflows its register, so the pre-accumulator and dump timing does not show
 in the results.
 
@@ -193,8 +193,10 @@ Running
 
 The top reads the pending configuration at phase 1,088 of frame F-1 for a
 boundary at S(F). A packet naming the integration that starts there leaves the
-slot at that point, so the slot is free for a packet naming a later one, and
-sources can change at every boundary even with one-frame integrations.
+slot at that point and is written to the shadows, so the slot is free for a
+packet naming a later one, and sources can change at every boundary even with
+one-frame integrations. While stopped, the pending configuration is written to
+the shadows in every frame and kept until the start decision takes it.
 
 Integration I runs from S(F) for its length L_I frames. At its last boundary
 S(F + L_I) the next integration I+1 starts, with the pending configuration if
@@ -207,7 +209,9 @@ integration, swap banks and commit ``CHAIN_CFG``.
 Readout
 ~~~~~~~
 
-The readout of integration I starts at its last boundary. The packetizer
+The readout of integration I starts at its last boundary, and its first fetch
+reaches the partitions at phase 32 or later. A readout ends when its last fetch
+has returned, or at the cut-off if no fetch is in flight. The packetizer
 fetches each chain's ``LAGS`` words, holds the whole packet, and sends it. The
 partitions hold fetches until the final drain of the bank has written, about
 200 cycles after the boundary. The readout ends when all 40 chain packets
@@ -295,16 +299,15 @@ The corrected streams reach every chain on the same cycle. Each stream passes
 the same registers on every path, the partition's own included, which is
 taken back from ``bc_in`` and never used locally.
 
-============ ================================================ =====
-Stage        Register                                         Cycle
-============ ================================================ =====
-Source       ``bc_out`` port register in the sending partition 0
-Spine        hub register in ``bcast_hub``                    1
-Destination  ``bc_in`` port register in the receiving          2
-             partition
-Chain        chain input registers (remote streams) and the   3
+============ ================================================== =====
+Stage        Register                                           Cycle
+============ ================================================== =====
+Source       ``bc_out`` port register in the sending partition  0
+Spine        hub register in ``bcast_hub``                      1
+Destination  ``bc_in`` port register in the receiving partition 2
+Chain        chain input registers (remote streams) and the     3
              first register of ``own_delay`` (own stream)
-============ ================================================ =====
+============ ================================================== =====
 
 The requirement is at most 5 cycles, so two stages are left in reserve. The
 frame strobe leaves one source register in the top, passes the hub and is
@@ -346,8 +349,8 @@ pre-accumulate                 pre-accumulators             10
 drain                          word w written back          dump + 5 + 2w
 ============================== ============================ =====
 
-A dump's drain writes its last word 2·5·``LAGS`` + 3 cycles after the dump
-(163 at 16 lags), and the final drain of a bank is written 2·5·``LAGS`` + 13
+A dump's drain writes its last word 2·5·LAGS + 3 cycles after the dump
+(163 at 16 lags), and the final drain of a bank is written 2·5·LAGS + 13
 cycles after ``frm_swap`` at the partition port (173 at 16 lags). The banks
 swap at every ``frm_swap``. A swap that starts the correlator makes no dump,
 and one that stops it makes the final dump and drain.

@@ -122,3 +122,6 @@ picture-station: place-station
 picture-core: place-core
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEFS) $(STATION_VIEWS)/xf_station.lef" PICTURE_DEF=$(CORE_RESULTS)/3_place.def \
 	  PICTURE_PNG=$(CORE)/xf_core.png openroad -no_init -no_splash -exit -threads $(CORE_THREADS) flow/common/picture.tcl > $(CORE)/picture.log 2>&1
+
+# the top level past placement
+-include flow/xf_core/core.mk
