@@ -396,6 +396,100 @@ placement blockages and hold only power straps. No signal needs them, because
 every partition port faces the spine. All top pins lie within the spine's span
 on the west and east edges, on M4 and M6.
 
+Sizing
+------
+
+The first synthesis of the partition at ``LAGS`` = 16 gave 28,193 cells
+(run R01), and 24,937 cells after two changes of representation that keep
+the function (halved pre-accumulators, complemented flop storage). At 14 and
+18 lags the partition gives 22,033 and 27,651 cells (run R02), so 16 stays,
+nearest the planned 26,000. ``LAGS`` must be even. The top's own logic is
+11,768 cells against the planned 13,000.
+
+The partition outline follows from the synthesized area: cells and the two
+SRAMs at 56% of the core, at about 1:2.5, on a grid of 0.432 um in x (a
+common multiple of the M5 pitch and the placement site) and 8.64 um in y (32
+rows of 0.27 um, a multiple of the M6 pitch), so that the mirrored copies stay
+on track. That grid allows heights of 155.52 or 164.16 um; 155.52 gives the
+smaller top. The outline is 66.096 x 155.52 um (1:2.35). The top is
+290.304 x 341.01 um, with a 29.97 um spine, 6.048 um channels and 3.888 um
+end strips. These figures are regenerated with each synthesis until the
+outline is frozen.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered inside the partition and every top signal to or from a
+partition is registered in the spine, so each boundary path is one hop from a spine
+register to a port register, or back. We split the 941 ps of that hop by the longest wire
+that the hop can need in any of the eight placements. The lower row is mirrored about the
+x axis, which keeps the x order of the pins, so station s and station s+4 see the same
+horizontal run, and the vertical part never exceeds the 30 um spine.
+
+The wire figures are measured on the kit's slow LVT Liberty with the platform's wire
+values: a spine flop driving its first 50 um takes 89 ps to the end of that wire, and
+each further 50 um with a BUFx4 repeater takes 53 ps (1.06 ps per um). The top's share of
+an input hop is then (89 + 1.06 (L - 50)) x 1.05 for the 5% derate, plus 30 ps, the skew
+that flat timing allows between the registers on the two sides of a partition boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Spine end
+     - Longest L
+     - Top needs
+     - Budget
+   * - ``rst_n``, ``station_id``, ``frm_*``, ``bc_in``, ``reg_*``
+     - reset pipeline, ``bcast_hub`` and ``model_engine`` at the centre, to
+       the far pin of an outer partition
+     - 150 um
+     - 235 ps
+     - in 330 ps
+   * - ``smp_data``
+     - ``lane_ingress`` at the west end, to stations 3 and 7
+     - 255 um
+     - 351 ps
+     - in 450 ps
+   * - ``rd_en``, ``rd_addr``
+     - ``packetizer`` at the east end, to stations 0 and 4
+     - 255 um
+     - 351 ps
+     - in 450 ps
+   * - ``bc_out``, ``rd_data``, ``rd_valid``
+     - hub register at the centre, or the column register
+     - 150 um
+     - 213 ps
+     - out 300 ps
+   * - ``scan_*``
+     - the top's west pins (470 ps outside), no register
+     - 280 um
+     - 782 ps
+     - in and out 780 ps
+   * - all ports, ``shift``
+     - the top's 4 ns and the longest wire
+     - 280 um
+     - 4.34 ns
+     - 4.4 ns
+
+The partition then has 941 - 30 - 330 = 581 ps (450: 461 ps) from an input pin to its port
+register, where it needs about 90 ps, and 611 ps from its clock to an output pin, where it
+needs about 130. The scan ports are the tight case: the locked 470 ps outside the top's west
+pins, plus 280 um of wire to stations 3 and 7, leave the partition 131 ps, so the chains
+start and end at the flops nearest their scan pins (placed: 80 ps to ``scan_out``).
+
+The minimum input delay is 0, since the fastest spine flop (35 ps at FF) with the shortest wire,
+less the 30 ps skew, still arrives after the partition's mean clock. The minimum output delay is
+-40 ps, the hold time of a spine flop at FF (9 ps) plus the 30 ps skew.
+
+The numbers stand once, in ``signoff/xf_station.toml``, and the partition's SDC applies
+them. The top is laid out against a budget view of the placed partition, whose input setup
+and output delays are raised to what the budgets leave the partition, so the top's share
+of each hop is held to the budget in all eight placements. Sign-off times the top with
+the real views.
+
+The shares measured on the first placed top are in the run record R03 (runs/).
+
 Clock, power and test
 ---------------------
 

@@ -1,0 +1,24 @@
+Runs
+====
+
+One row a run that decided something. Slack figures are at SS in ``func`` mode
+with 30 ps setup uncertainty and 5% derates unless the row says otherwise.
+Synthesis slack is the synthesis tool's own layout estimate. Area is standard
+cell area without macros. A dash means the stage did not produce the figure.
+
+====== ========== =========== ============ ========= ======== ====== ======== ===== ============ ===========================
+Run    Level      Stage       Cells        WNS (ps)  TNS (ps) Hold   Overflow DRC   Area (um2)   Record
+====== ========== =========== ============ ========= ======== ====== ======== ===== ============ ===========================
+R01    xf_station synthesis   28,193       -         -        -      -        -     -            `r01_first_synthesis.rst`_
+R02    xf_station synthesis   24,937       +12 est.  -        -      -        -     5,281        `r02_lags.rst`_
+R02    xf_core    synthesis   11,768       0 est.    -        -      -        -     2,133        `r02_lags.rst`_
+R03    xf_station placement   -            +49.4     0        -      -        -     -            `r03_placement.rst`_
+R03    xf_core    placement   -            +55.7     0        -      -        -     -            `r03_placement.rst`_
+====== ========== =========== ============ ========= ======== ====== ======== ===== ============ ===========================
+
+``runs/signoff.csv`` is written by the sign-off command's ``--record`` and holds
+the figures of the last whole sign-off run of each level.
+
+.. _r01_first_synthesis.rst: r01_first_synthesis.rst
+.. _r02_lags.rst: r02_lags.rst
+.. _r03_placement.rst: r03_placement.rst
