@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include scripts/targets.mk
 
 CASES := workload lags reconfig packets earliest short modelstep marks overrun reset phase0 clamp
 SIGNOFF_JOBS ?= 4

@@ -309,7 +309,11 @@ Chain        chain input registers (remote streams) and the     3
              first register of ``own_delay`` (own stream)
 ============ ================================================== =====
 
-The requirement is at most 5 cycles, so two stages are left in reserve. The
+The requirement is at most 5 cycles, so two stages are left in reserve. For
+the frame strobe and ``frm_swap`` the limit applies from their source
+registers in the top to the port registers of every partition (2 cycles).
+Inside the partition both act at the chain input registers in the cycle in
+which the first sample of the new frame reaches them. The
 frame strobe leaves one source register in the top, passes the hub and is
 registered at every partition's ``frm_strobe`` port on the same cycle, with
 ``frm_swap`` beside it. The lane samples take the same number of stages, so
@@ -411,7 +415,9 @@ SRAMs at 56% of the core, at about 1:2.5, on a grid of 0.432 um in x (a
 common multiple of the M5 pitch and the placement site) and 8.64 um in y (32
 rows of 0.27 um, a multiple of the M6 pitch), so that the mirrored copies stay
 on track. That grid allows heights of 155.52 or 164.16 um; 155.52 gives the
-smaller top. The outline is 66.096 x 155.52 um (1:2.35). The top is
+smaller top. The outline is 66.096 x 155.52 um (1:2.35). The project's target
+check holds the outline to a starting utilization within 0.5 points of 56%
+and an aspect within 0.15 of 1:2.5, the closest that the grid allows. The top is
 290.304 x 341.01 um, with a 29.97 um spine, 6.048 um channels and 3.888 um
 end strips. These figures are regenerated with each synthesis until the
 outline is frozen.
