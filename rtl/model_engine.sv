@@ -10,6 +10,7 @@ module model_engine
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_pin_n,
   input  logic        scan_en,
   input  logic [11:0] phase,
   input  logic [31:0] frame,
@@ -328,6 +329,6 @@ module model_engine
   end
 
   // the read never lands inside a pass of the ring
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take_now && run_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1) !(take_now && run_q));
 
 endmodule

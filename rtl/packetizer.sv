@@ -9,6 +9,7 @@ module packetizer
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_pin_n,
   input  logic         rst_port_n,
   input  logic         rst_station_n,
   input  logic         scan_en,
@@ -319,7 +320,9 @@ module packetizer
     end
   end
 
-  // a readout starts only when the previous one has stopped fetching
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) readout_start |-> !active_q && !fetch_q && !snap_valid_q);
+  // A readout starts only when the previous one has stopped fetching. The
+  // reset pin keeps the check quiet until the reset pipeline has acted, since
+  // the gate simulation starts from random state.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_pin_n !== 1'b1) readout_start |-> !active_q && !fetch_q && !snap_valid_q);
 
 endmodule

@@ -131,6 +131,7 @@ module xf_core
   model_engine u_engine (
     .clk              (clk),
     .rst_n            (rst_core_n),
+    .rst_pin_n        (rst_n),
     .scan_en          (scan_en),
     .phase            (phase),
     .frame            (frame),
@@ -195,6 +196,7 @@ module xf_core
   packetizer u_packetizer (
     .clk               (clk),
     .rst_n             (rst_core_n),
+    .rst_pin_n         (rst_n),
     .rst_port_n        (rst_port_n),
     .rst_station_n     (rst_station_n),
     .scan_en           (scan_en),

@@ -98,6 +98,7 @@ module model_engine_tb;
   model_engine dut (
     .clk              (clk),
     .rst_n            (rst_core_n),
+    .rst_pin_n        (rst_n),
     .scan_en          (1'b0),
     .phase            (phase),
     .frame            (frame),

@@ -62,6 +62,7 @@ module packetizer_tb;
   packetizer dut (
     .clk               (clk),
     .rst_n             (rst_core_n),
+    .rst_pin_n         (rst_n),
     .rst_port_n        (rst_port_n),
     .rst_station_n     (rst_station_n),
     .scan_en           (1'b0),
