@@ -9,8 +9,8 @@ CASES := workload lags reconfig packets earliest short modelstep marks overrun r
 SIGNOFF_JOBS ?= 4
 SO := build/so
 
-.PHONY: help cases check-cases model-test bench unit function-station function-core \
-        function ci
+.PHONY: help cases check-cases model-test bench bench-starts reset-xcheck unit \
+        function-station function-core function ci
 
 help:
 	@echo "make ci                 what CI runs (model tests, cases, bench, mutants, partition flow, early sign-off)"
@@ -35,6 +35,14 @@ model-test:
 # testbench on the RTL, outside sign-off
 bench:
 	tests/bench/run.sh $(CASES)
+
+# the bench from random and all-ones starts, as the gate simulation runs it
+bench-starts:
+	for start in random:1 random:2 random:3 ones; do BENCH_START=$$start tests/bench/run.sh $(CASES) || exit 1; done
+
+# four-state run from unknown state: no control output unknown after reset
+reset-xcheck:
+	SIM_FOUR_STATE="$(SIM_FOUR_STATE)" scripts/reset_xcheck.sh
 
 unit:
 	tests/unit/front/run.sh

@@ -378,6 +378,9 @@ def run_packets():
     # targets already passed
     case.send_config(1, 2, number, chains_x, S(3) + 500)
     case.send(xm.model_packet(0, 2, delay_word(4000), 0, 0, 0), S(3) + 700)
+    # bit 63 and cmd_tlast together in the second beat, then a late packet right behind it
+    case.send(xm.config_packet(1, 2, number + 3, chains_z)[:1] + [1 << 63], S(3) + 1500)
+    marks["after_bad"] = case.send(xm.model_packet(5, 3, delay_word(4000), 0, 0, 0), S(3) + 1502)
 
     # back-to-back model packets around the strobe at S(4)
     marks["taken_model"] = case.send_ending(xm.model_packet(1, 5, delay_word(6100, 3), delay_rate(-1.25), 77, 88), S(4) - 1)
@@ -389,6 +392,11 @@ def run_packets():
     marks["late_config"] = case.send_ending(xm.config_packet(1, 2, number + 2, chains_x), S(5))
     # header alone with tlast, unknown type 0
     case.send([1 << 63], S(5) + 1500)
+    # a burst of one-beat packets that saturates the malformed count
+    burst = [(1 << 63) | int(kind) << 60 | int(length) << 56 for kind, length in
+             zip(rng.integers(0, 8, 260), rng.integers(0, 16, 260))]
+    for index, word in enumerate(burst):
+        case.send([word], S(5) + 2000 + index)
 
     def check(outcome):
         accepted = outcome.accepted
@@ -401,8 +409,10 @@ def run_packets():
         expect([(i.number, i.start) for i in found] == [(number, S(2)), (number + 1, S(4))], "integrations")
         expect(found[1].chains == chains_y, "the later configuration replaced the earlier one")
         first, second = [status_fields(w) for w in status_packets(outcome)]
-        expect((first["malformed"], first["late"]) == (5, 3), f"first status {first}")
-        expect((second["malformed"], second["late"]) == (2, 2), f"second status {second}")
+        expect((first["malformed"], first["late"]) == (6, 4), f"first status {first}")
+        expect((second["malformed"], second["late"]) == (255, 2), f"second status {second}")
+        expect(logged(outcome, "late", accepted[case.beat_index(marks["after_bad"])]),
+               "the packet right behind the bad second beat is parsed")
         expect(len(logged(outcome, "replace")) == 3, "three replacements")
     return case, check
 
@@ -506,7 +516,7 @@ def run_modelstep():
 
 
 def run_marks():
-    case = Case("marks", 40544, 108)
+    case = Case("marks", 40184, 108)
     rng = case.rng
     arrival = [int(v) for v in rng.integers(0, 40, STATIONS)]
     case.lanes = station_lanes(rng, case.cycles, arrival, noise=0.7)
@@ -518,8 +528,9 @@ def run_marks():
     case.mark[S(4)] = 0
     case.mark[S(4) + 100] = 1
 
-    # realignment while stopped, then a new schedule
-    cut = S(5) + 400
+    # Realignment while stopped, before the engine's read of the cut frame, then
+    # a new schedule. The models pending for the frame after the cut are late.
+    cut = S(5) + 40
     case.mark[S(5) + 1:] = 0
     case.mark[cut::FRAME] = 1
 
@@ -536,6 +547,11 @@ def run_marks():
     chains = chains_from_groups(rng, groups)
     case.send_config(1, 3, 10, chains, 100)
     case.send_config(0, 3, 11, chains, S(2) + 500)
+    unread = [1, 4, 6]
+    for station in unread:
+        state = list(still[station])
+        state[0] = delay_word(2500 + station, 3)
+        case.send(xm.model_packet(station, 6, *state), S(4) + 2000)
 
     moving = model_states(rng, [d + 77 for d in delays])
     case.send_models(moving, 8, T(6) + 200)
@@ -548,6 +564,9 @@ def run_marks():
         counts = [status_fields(w)["mark"] for w in status_packets(outcome)]
         expect(counts == [4, 3], f"mark counts {counts}")
         expect(len(logged(outcome, "realign")) == 1, "one realignment")
+        late = [status_fields(w)["late"] for w in status_packets(outcome)]
+        expect(late == [0, len(unread)], f"late counts {late}")
+        expect(len(logged(outcome, "late")) == len(unread), "unread model packets dropped")
     return case, check
 
 

@@ -7,6 +7,7 @@ module xf_core_tb;
   localparam int MAX_PACKET = 64;
   localparam int WATCHDOG_MARGIN = 2000;
   localparam int RELEASE_CYCLES = 4;
+  localparam int RESET_ACTED_CYCLES = 8;
   localparam int MAX_REPORTED_BEATS = 4;
   localparam longint FRAME_CYCLES = 4096;
 
@@ -74,6 +75,7 @@ module xf_core_tb;
   int low_run;
   int high_run;
   bit previous_rst_n;
+  bit reset_acted;
 
   // result receiver
   logic [64:0] packet [0:MAX_PACKET-1];
@@ -206,7 +208,11 @@ module xf_core_tb;
     res_tready = word[16];
     lane_data = word[15:0];
 
-    if (!presenting && next_command < command_count && longint'(commands[next_command][99:68]) <= longint'(cycle)) begin
+    // No beat is offered in the first cycle of a reset. The core's cmd_tready
+    // is only defined once its port register has sampled rst_n low, and from
+    // a random or all-ones start it may be high in cycle 0.
+    if (!presenting && !(!rst_n && low_run == 0) && next_command < command_count
+        && longint'(commands[next_command][99:68]) <= longint'(cycle)) begin
       presenting = 1'b1;
       cmd_tdata = commands[next_command][63:0];
       cmd_tlast = commands[next_command][64];
@@ -287,6 +293,14 @@ module xf_core_tb;
     end else begin
       low_run++;
       high_run = 0;
+    end
+
+    // The design's assertions are switched on once the reset has passed its
+    // pipeline, because a run from a random or all-ones state starts with
+    // register contents that no reset has cleared.
+    if (!reset_acted && low_run == RESET_ACTED_CYCLES) begin
+      reset_acted = 1'b1;
+      $asserton;
     end
 
     // command stream readiness around reset; the first cycle of rst_n low is
@@ -440,6 +454,8 @@ module xf_core_tb;
     low_run = 0;
     high_run = 0;
     previous_rst_n = 1'b0;
+    reset_acted = 1'b0;
+    $assertoff;
     packet_beats = 0;
     packets_received = 0;
     expected_position = 0;
