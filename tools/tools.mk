@@ -17,3 +17,6 @@ PNR_EXE := $(shell command -v $(PNR))
 EQUIV_RUN = python3 $(TOOLS_DIR)/equiv.py
 
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) --version
+
+# four-state simulation of the whole core, for the reset check
+SIM_FOUR_STATE = $(SIM) sim --threads 4
