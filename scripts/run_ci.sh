@@ -1,24 +1,37 @@
 #!/bin/sh
-# Every CI step in turn; a step that cannot run counts as failed
+# Every CI step in turn; a step that cannot run counts as failed. The top's
+# mutants take longest, so they run beside the other steps.
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 passed=0
 failed=0
 failures=""
 
-for step in model-test check-cases function-station function-core \
-            ci-checks-station check-floorplan-station equiv-station early; do
-  start=$(date +%s)
-  if make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; then
+report() {
+  if [ "$2" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "ci: $step passed in $(( $(date +%s) - start )) s"
+    echo "ci: $1 passed in $3 s"
   else
     failed=$((failed + 1))
-    failures="$failures $step"
-    echo "ci: $step FAILED in $(( $(date +%s) - start )) s, last lines of build/ci/$step.log:"
-    tail -n 25 "build/ci/$step.log" | sed 's/^/  /'
+    failures="$failures $1"
+    echo "ci: $1 FAILED in $3 s, last lines of build/ci/$1.log:"
+    tail -n 25 "build/ci/$1.log" | sed 's/^/  /'
   fi
+}
+
+start=$(date +%s)
+make --no-print-directory function-core SIGNOFF_JOBS=6 > build/ci/function-core.log 2>&1 &
+core_job=$!
+
+for step in model-test check-cases function-station \
+            ci-checks-station check-floorplan-station equiv-station early; do
+  begin=$(date +%s)
+  make --no-print-directory "$step" > "build/ci/$step.log" 2>&1
+  report "$step" $? $(( $(date +%s) - begin ))
 done
+
+wait $core_job
+report function-core $? $(( $(date +%s) - start ))
 
 [ -n "$failures" ] && echo "ci: failed steps:$failures"
 echo "$passed passed, $failed failed"
