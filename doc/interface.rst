@@ -277,8 +277,10 @@ acts. Let R be the first cycle with ``rst_n`` high. From the second cycle of
 - lane samples and frame marks are ignored;
 - the partitions accept no register write and no fetch.
 
-A command beat accepted in the first cycle of ``rst_n`` low is lost with its
-packet. A result beat offered in that cycle is not a transfer, even with
+``rst_n`` must be held low for at least 8 cycles, so that strobes and swaps in
+flight in the spine and port registers are flushed. Until ``rst_n`` has been
+low for one cycle, the core's outputs are undefined. A command beat accepted
+in the first cycle of ``rst_n`` low is lost with its packet. A result beat offered in that cycle is not a transfer, even with
 ``res_tready`` high.
 
 ``cmd_tready`` rises in cycle R+4, and that cycle is also the first in which a command beat is accepted and
