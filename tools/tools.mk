@@ -13,6 +13,9 @@ SYNTH_RUN = $(SYNTH) $(TOOLS_DIR)/synth.tcl
 # the layout flow's make takes the place and route tool in place of OpenROAD
 PNR_EXE := $(shell command -v $(PNR))
 
+# buffer tree of the scan enable, a hook of the partition's placement
+export SCAN_ENABLE_TCL := $(abspath $(TOOLS_DIR)/scan_enable.tcl)
+
 # equivalence of a netlist with its RTL: writes the job and runs it
 EQUIV_RUN = python3 $(TOOLS_DIR)/equiv.py
 
