@@ -38,9 +38,9 @@ STATION_RESULTS := $(STATION)/orfs/results/asap7/xf_station/base
 CORE_RESULTS    := $(CORE)/orfs/results/asap7/xf_core/base
 STATION_VIEWS   := $(STATION)/views
 
-.PHONY: synth-station synth-core outline-station outline-core place-station place-core \
+.PHONY: synth-station synth-core outline-station outline-core place-station place-core final-station scan-shift-station \
         views-station ci-flow ci-checks-station check-floorplan-station check-floorplan-core equiv-station early \
-        picture-station picture-core
+        picture-station picture-final-station picture-core
 
 # synthesis
 define synthesize
@@ -76,7 +76,17 @@ place-station: outline-station
 	$(STAGE) layout xf_station 3_place.sdc --build $(FLOW_BUILD) --threads $(STATION_THREADS)
 	$(STAGE) script xf_station --build $(FLOW_BUILD) flow/common/report_placed.tcl --threads $(STATION_THREADS)
 
-views-station: place-station
+# clock tree, routing, fillers and GDS
+final-station: place-station
+	$(STAGE) layout xf_station gds --build $(FLOW_BUILD) --threads $(STATION_THREADS)
+	REPORT_MODE=func $(STAGE) script xf_station --build $(FLOW_BUILD) flow/common/report_final.tcl --threads $(STATION_THREADS)
+	REPORT_MODE=shift $(STAGE) script xf_station --build $(FLOW_BUILD) flow/common/report_final.tcl --threads $(STATION_THREADS)
+
+# every chain of the routed partition flushed in simulation
+scan-shift-station: final-station
+	python3 scripts/scan_shift.py --netlist $(STATION_RESULTS)/6_final.v --out $(STATION)/scan_shift --jobs $(STATION_THREADS)
+
+views-station: final-station
 	$(STAGE) script xf_station --build $(FLOW_BUILD) flow/common/views.tcl --corner WC --threads $(STATION_THREADS)
 	$(STAGE) script xf_station --build $(FLOW_BUILD) flow/common/views.tcl --corner TC --threads $(STATION_THREADS)
 	$(STAGE) script xf_station --build $(FLOW_BUILD) flow/common/views.tcl --corner BC --threads $(STATION_THREADS)
@@ -118,6 +128,10 @@ ci-flow: ci-checks-station check-floorplan-station equiv-station early
 picture-station: place-station
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(STATION_RESULTS)/3_place.def PICTURE_PNG=$(STATION)/xf_station.png \
 	  openroad -no_init -no_splash -exit -threads $(CORE_THREADS) flow/common/picture.tcl > $(STATION)/picture.log 2>&1
+
+picture-final-station: final-station
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(STATION_RESULTS)/6_final.def PICTURE_PNG=$(STATION)/xf_station_routed.png \
+	  openroad -no_init -no_splash -exit -threads $(STATION_THREADS) flow/common/picture.tcl > $(STATION)/picture_final.log 2>&1
 
 picture-core: place-core
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEFS) $(STATION_VIEWS)/xf_station.lef" PICTURE_DEF=$(CORE_RESULTS)/3_place.def \

@@ -27,6 +27,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for its scan twin and stitches four chains by location; the RTL leaves scan_in unread and ties scan_out low"
 
+[[allow]]
+what = "unread_input"
+names = ["rd_addr[7]"]
+reason = "a bank holds 128 words, so a fetch reads rd_addr[6:0] and the interface ignores bit 7"
+
 # Port budgets, from the spine registers and the longest wire to them in any of the eight placements
 
 # reset, identity, frame strobes, broadcast and register bus from the middle of the spine

@@ -20,17 +20,31 @@ STEPS = [
      "2_1_floorplan.odb"),
     ("2_2_floorplan_macro", ["2_1_floorplan.odb", "2_1_floorplan.sdc"], ["macros.tcl"], "2_2_floorplan_macro.odb"),
     ("2_3_floorplan_tapcell", ["2_2_floorplan_macro.odb"], ["taps.tcl"], "2_3_floorplan_tapcell.odb"),
-    ("2_4_floorplan_pdn", ["2_3_floorplan_tapcell.odb"], ["grid.tcl"], "2_4_floorplan_pdn.odb"),
+    ("2_4_floorplan_pdn", ["2_3_floorplan_tapcell.odb"], ["grid.tcl", "post_grid.tcl"], "2_4_floorplan_pdn.odb"),
     ("2_floorplan", ["2_4_floorplan_pdn.odb"], [], "2_floorplan.odb"),
     ("2_floorplan.sdc", ["2_1_floorplan.sdc"], [], "2_floorplan.sdc"),
     ("3_1_place_gp_skip_io", ["2_floorplan.odb", "2_floorplan.sdc"], [], "3_1_place_gp_skip_io.odb"),
     ("3_2_place_iop", ["3_1_place_gp_skip_io.odb"], [], "3_2_place_iop.odb"),
-    ("3_3_place_gp", ["3_2_place_iop.odb", "2_floorplan.sdc"], ["post_global_place.tcl", "common/scan.tcl"],
+    ("3_3_place_gp", ["3_2_place_iop.odb", "2_floorplan.sdc"],
+     ["post_global_place.tcl", "common/scan.tcl", "../tools/scan_enable.tcl"],
      "3_3_place_gp.odb"),
     ("3_4_place_resized", ["3_3_place_gp.odb", "2_floorplan.sdc"], [], "3_4_place_resized.odb"),
     ("3_5_place_dp", ["3_4_place_resized.odb"], ["common/post_detail_place.tcl"], "3_5_place_dp.odb"),
     ("3_place", ["3_5_place_dp.odb"], [], "3_place.odb"),
     ("3_place.sdc", ["2_floorplan.sdc"], [], "3_place.sdc"),
+    ("4_1_cts", ["3_place.odb", "3_place.sdc"], ["pre_cts.tcl", "post_cts.tcl", "common/tree_constraints.tcl"],
+     "4_1_cts.odb"),
+    ("4_cts", ["4_1_cts.odb"], [], "4_cts.odb"),
+    ("5_1_grt", ["4_cts.odb", "4_cts.sdc"], ["common/tree_constraints.tcl"], "5_1_grt.odb"),
+    ("5_2_route", ["5_1_grt.odb", "5_1_grt.sdc"], ["pre_route.tcl", "common/tree_constraints.tcl"], "5_2_route.odb"),
+    ("5_3_fillcell", ["5_2_route.odb"], [], "5_3_fillcell.odb"),
+    ("5_route", ["5_3_fillcell.odb"], [], "5_route.odb"),
+    ("5_route.sdc", ["5_1_grt.sdc"], [], "5_route.sdc"),
+    ("6_1_fill", ["5_route.odb", "5_route.sdc"], [], "6_1_fill.odb"),
+    ("6_1_fill.sdc", ["5_route.sdc"], [], "6_1_fill.sdc"),
+    ("6_final.sdc", ["5_route.sdc"], [], "6_final.sdc"),
+    ("6_report", ["6_1_fill.odb", "6_1_fill.sdc"], ["common/tree_constraints.tcl"], "6_final.odb"),
+    ("gds", ["6_final.odb", "6_final.def"], [], "6_final.gds"),
 ]
 
 
@@ -105,7 +119,8 @@ def script(args):
     name = Path(args.script).stem
     more = [f"RUN_SCRIPT={Path(args.script).resolve()}", f"RUN_LOG_NAME_STEM={name}"]
     if args.corner:
-        more += [f"CORNER={args.corner}", f"RUN_LOG_NAME_STEM={name}_{args.corner}"]
+        # one corner a session
+        more += [f"CORNER={args.corner}", "CORNERS=", f"RUN_LOG_NAME_STEM={name}_{args.corner}"]
     code = flow_make(build, "run", variables, args.threads, more)
     if code != 0:
         sys.exit(f"{args.level} {name} failed")
@@ -135,9 +150,10 @@ def layout(args):
     names = [step for step, _, _, _ in STEPS]
     stop = names.index(args.last)
     for step, reads, files, result in STEPS[: stop + 1]:
-        inputs = [results / name for name in reads] + shared + [
-            (FLOW / name) if name.startswith("common/") else (FLOW / level / name) for name in files
-        ]
+        # a level without one of the hooks runs the step without it
+        hooks = [FLOW / name for name in files if "/" in name]
+        hooks += [FLOW / level / name for name in files if "/" not in name and (FLOW / level / name).exists()]
+        inputs = [results / name for name in reads] + shared + hooks
         missing = [str(path) for path in inputs if not path.exists()]
         if missing:
             sys.exit(f"stage {level} {step}: missing {' '.join(missing)}")
