@@ -118,7 +118,7 @@ equiv-station: place-station
 	tail -1 $(STATION)/equiv.log
 
 # The top is judged on its synthesized netlist, which CI does not place.
-early: place-station views-station synth-core
+early: place-station synth-core
 	signoff run signoff/xf_station.toml --early $(STATION_RESULTS)/3_place.def --out $(STATION)/early -j $(CORE_THREADS)
 	signoff run signoff/xf_core.toml --early $(CORE)/synth/xf_core.v --out $(CORE)/early -j $(CORE_THREADS)
 
