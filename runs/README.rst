@@ -3,7 +3,8 @@ Runs
 
 One row a run that decided something. Slack figures are at SS in ``func`` mode
 with 30 ps setup uncertainty and 5% derates unless the row says otherwise.
-Synthesis slack is the synthesis tool's own layout estimate. Area is standard
+Synthesis slack is the synthesis tool's own layout estimate. Cells are the
+synthesized netlist's. TNS adds every failing endpoint, ports included. Area is standard
 cell area without macros. A dash means the stage did not produce the figure.
 
 ====== ========== =========== ============ ========= ======== ====== ======== ===== ============ ===========================
@@ -14,6 +15,8 @@ R02    xf_station synthesis   24,937       +12 est.  -        -      -        - 
 R02    xf_core    synthesis   11,768       0 est.    -        -      -        -     2,133        `r02_lags.rst`_
 R03    xf_station placement   -            +49.4     0        -      -        -     -            `r03_placement.rst`_
 R03    xf_core    placement   -            +55.7     0        -      -        -     -            `r03_placement.rst`_
+R04    xf_station GDS S4      24,935       -45.4     -255     +10.6  2        0     4,656        `r04_station_route.rst`_
+R04    xf_station GDS S6      24,935       -46.6     -255     +8.0   1        0     4,529        `r04_station_route.rst`_
 ====== ========== =========== ============ ========= ======== ====== ======== ===== ============ ===========================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and holds
@@ -22,3 +25,4 @@ the figures of the last whole sign-off run of each level.
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_lags.rst: r02_lags.rst
 .. _r03_placement.rst: r03_placement.rst
+.. _r04_station_route.rst: r04_station_route.rst
