@@ -49,12 +49,12 @@ unit:
 	tests/unit/station/run.sh
 	tests/unit/top/run.sh
 
-# bench and mutants under the sign-off command, one folder a run
+# bench, coverage and mutants under the sign-off command, one folder a run
 function-station:
-	signoff run signoff/xf_station.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SO)/xf_station.function
+	signoff run signoff/xf_station.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SO)/xf_station.function
 
 function-core:
-	signoff run signoff/xf_core.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SO)/xf_core.function
+	signoff run signoff/xf_core.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SO)/xf_core.function
 
 function: function-station function-core
 

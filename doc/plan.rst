@@ -535,3 +535,14 @@ drain, the hub span across the spine, and the packetizer's readout merge.
 Every partition port is registered inside the partition and every top signal
 to or from a partition is registered in the spine, so each boundary path is
 one register-to-register hop across at most half the spine.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2bf3426. The changes that the first runs of both
+levels called for are in it: the top's assertions stay quiet until the reset
+pipeline has acted, because the partition's sign-off gate simulation runs the
+top as RTL from random and all-ones states and the packetizer's assertion
+fired in the first cycle (run R04, S4). Every later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, and is listed here.
+
