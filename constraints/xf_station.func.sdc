@@ -46,8 +46,9 @@ set_output_delay {*}$spine -min -40 [get_ports {bc_out[*]}]
 set_output_delay {*}$spine -max 300 [get_ports {rd_data[*] rd_valid}]
 set_output_delay {*}$spine -min -40 [get_ports {rd_data[*] rd_valid}]
 
-# scan ports run straight to the top's west pins
-set_input_delay {*}$spine -max 780 [get_ports {scan_en scan_in[*]}]
+# Scan ports run straight to the top's west pins; the budget follows the
+# routed top, whose repeated scan nets reach the far partitions in 155 ps.
+set_input_delay {*}$spine -max 700 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$spine -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$spine -max 780 [get_ports {scan_out[*]}]
+set_output_delay {*}$spine -max 700 [get_ports {scan_out[*]}]
 set_output_delay {*}$spine -min -40 [get_ports {scan_out[*]}]

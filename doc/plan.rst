@@ -447,10 +447,10 @@ that flat timing allows between the registers on the two sides of a partition bo
      - Top needs
      - Budget
    * - ``rst_n``, ``station_id``, ``frm_*``, ``bc_in``, ``reg_*``
-     - reset pipeline, ``bcast_hub`` and ``model_engine`` at the centre, to
+     - reset pipeline, ``bcast_hub`` and ``model_engine`` near the centre, to
        the far pin of an outer partition
-     - 150 um
-     - 235 ps
+     - 220 um
+     - 312 ps
      - in 330 ps
    * - ``smp_data``
      - ``lane_ingress`` at the west end, to stations 3 and 7
@@ -469,20 +469,32 @@ that flat timing allows between the registers on the two sides of a partition bo
      - out 300 ps
    * - ``scan_*``
      - the top's west pins (470 ps outside), no register
-     - 280 um
-     - 782 ps
-     - in and out 780 ps
+     - 320 um
+     - 663 ps
+     - in and out 700 ps
    * - all ports, ``shift``
      - the top's 4 ns and the longest wire
-     - 280 um
-     - 4.34 ns
+     - 320 um
+     - 4.36 ns
      - 4.4 ns
 
-The partition then has 941 - 30 - 330 = 581 ps (450: 461 ps) from an input pin to its port
-register, where it needs about 90 ps, and 611 ps from its clock to an output pin, where it
-needs about 130. The scan ports are the tight case: the locked 470 ps outside the top's west
-pins, plus 280 um of wire to stations 3 and 7, leave the partition 131 ps, so the chains
-start and end at the flops nearest their scan pins (placed: 80 ps to ``scan_out``).
+The centre-fed registers sit up to 75 um off the die's centre, so the longest
+of those wires is 220 um, and the top needs (89 + 1.06 x 170) x 1.05 + 30 =
+312 ps of its 330. The partition then has 941 - 30 - 330 = 581 ps (450: 461
+ps) from an input pin to its port register, where it needs about 90 ps, and
+611 ps from its clock to an output pin, where it needs about 130.
+
+The scan ports are the tight case. They pass no register in the top, so the
+locked 470 ps outside the top's west pins and up to 320 um of top wire to
+stations 3 and 7 come out of the same cycle as the partition's first and
+last flop of each chain. The scan nets carry nothing else, so the top drives
+them through large repeaters: in the routed top they reach the farthest
+partition pin 155 ps after the west pin, about 0.5 ps per um, and the top
+needs 470 + 155 x 1.05 + 30 = 663 ps. The budget is 700 ps on each side, which
+leaves the partition 211 ps for the window that setup at SS and hold at FF
+both need under the derates. The first budget, 780 ps, came from the repeater
+figure of the other ports and left the partition 131 ps, which no layout of
+the partition could meet (run R04). In shift every port has 4.4 ns.
 
 The minimum input delay is 0, since the fastest spine flop (35 ps at FF) with the shortest wire,
 less the 30 ps skew, still arrives after the partition's mean clock. The minimum output delay is

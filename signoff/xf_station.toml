@@ -56,8 +56,8 @@ output_ns = [-0.040, 0.300]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.780]
-output_ns = [-0.040, 0.780]
+input_ns = [0.0, 0.700]
+output_ns = [-0.040, 0.700]
 
 # every port in scan shift: the top's 4 ns and the longest spine wire
 [[timing.port]]
