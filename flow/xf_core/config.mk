@@ -8,8 +8,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common/asap7.mk
 export SDC_FILE = $(PROJECT_ROOT)/constraints/xf_core.func.sdc
 
 # The partition is a block. Its budget view holds the top to the partition's port budgets.
+# Its abstract is a copy with the obstructions opened over the pins (flow/xf_core/open_pins.py).
 export STATION_VIEWS    = $(FLOW_BUILD)/xf_station/views
-export ADDITIONAL_LEFS += $(STATION_VIEWS)/xf_station.lef
+export ADDITIONAL_LEFS += $(FLOW_BUILD)/xf_core/station/xf_station.lef
 export ADDITIONAL_LIBS += $(STATION_VIEWS)/xf_station_budget.lib
 
 # floorplan
