@@ -17,7 +17,12 @@ R03    xf_station placement   -            +49.4     0        -      -        - 
 R03    xf_core    placement   -            +55.7     0        -      -        -     -            `r03_placement.rst`_
 R04    xf_station GDS S4      24,935       -45.4     -255     +10.6  2        0     4,656        `r04_station_route.rst`_
 R04    xf_station GDS S6      24,935       -46.6     -255     +8.0   1        0     4,529        `r04_station_route.rst`_
+R05.3  xf_core    GDS         11,768       +24.6     0        +6.1   1        0     -            `r05_core_route.rst`_
+R05.5  xf_core    GDS         11,768       +22.2     0        +8.0   1        0     3,238        `r05_core_route.rst`_
 ====== ========== =========== ============ ========= ======== ====== ======== ===== ============ ===========================
+
+R05 rows give flat timing (both levels' netlists with every copy's parasitics),
+setup at SS and hold at FF over both modes.
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and holds
 the figures of the last whole sign-off run of each level.
@@ -26,3 +31,4 @@ the figures of the last whole sign-off run of each level.
 .. _r02_lags.rst: r02_lags.rst
 .. _r03_placement.rst: r03_placement.rst
 .. _r04_station_route.rst: r04_station_route.rst
+.. _r05_core_route.rst: r05_core_route.rst
