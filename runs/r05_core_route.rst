@@ -82,7 +82,7 @@ other checks had reported. Its misses:
   and R05.5 passed.
 
 =====================================  =========  =========  =========
-Figure                                 R05.3    R05.4    R05.5
+Figure                                 R05.3      R05.4      R05.5
 =====================================  =========  =========  =========
 boundary skew, SS (ps)                 34.3       25.8       23.2
 boundary skew, FF (ps)                 13.2       21.8       26.6
