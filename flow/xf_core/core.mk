@@ -18,7 +18,7 @@ station-abstract:
 	if cmp -s $(CORE_ABSTRACT).new $(CORE_ABSTRACT); then rm $(CORE_ABSTRACT).new; \
 	else mv $(CORE_ABSTRACT).new $(CORE_ABSTRACT); rm -f $(CORE)/stamps/1_synth.sha256; fi
 
-place-core early: station-abstract
+place-core: station-abstract
 
 # The top placed again on the partition's views as they stand, without rebuilding them,
 # since the partition's engineer keeps them current.
