@@ -10,7 +10,7 @@ SIGNOFF_JOBS ?= 4
 SO := build/so
 
 .PHONY: help cases check-cases model-test bench bench-starts reset-xcheck unit \
-        function-station function-core function ci
+        function-station function-core function ci signoff
 
 help:
 	@echo "make ci                 what CI runs (model tests, cases, bench, mutants, partition flow, early sign-off)"
@@ -60,3 +60,14 @@ function: function-station function-core
 
 ci:
 	scripts/run_ci.sh
+
+# Both levels from a clean checkout to GDS, the whole sign-off of each (the
+# partition first, since the top's levels check reads its report) and the
+# project's own checks. It takes several hours and runs outside CI.
+signoff:
+	$(MAKE) final-station views-station scan-shift-station
+	signoff run signoff/xf_station.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) core
+	signoff run signoff/xf_core.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) targets bench-starts reset-xcheck
+
