@@ -19,6 +19,7 @@ R04    xf_station GDS S4      24,935       -45.4     -255     +10.6  2        0 
 R04    xf_station GDS S6      24,935       -46.6     -255     +8.0   1        0     4,529        `r04_station_route.rst`_
 R05.3  xf_core    GDS         11,768       +24.6     0        +6.1   1        0     -            `r05_core_route.rst`_
 R05.5  xf_core    GDS         11,768       +22.2     0        +8.0   1        0     3,238        `r05_core_route.rst`_
+R06    xf_station sign-off    24,935       +29.5     0        +8.0   1        0     4,529        `r06_station_signoff.rst`_
 ====== ========== =========== ============ ========= ======== ====== ======== ===== ============ ===========================
 
 R05 rows give flat timing (both levels' netlists with every copy's parasitics),
@@ -32,3 +33,4 @@ the figures of the last whole sign-off run of each level.
 .. _r03_placement.rst: r03_placement.rst
 .. _r04_station_route.rst: r04_station_route.rst
 .. _r05_core_route.rst: r05_core_route.rst
+.. _r06_station_signoff.rst: r06_station_signoff.rst

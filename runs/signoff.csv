@@ -8,7 +8,7 @@ xf_station,exceptions,2
 xf_station,hold_slack_ns,0.007962
 xf_station,period_ns,0.941
 xf_station,power_mw,19.4815
-xf_station,setup_slack_ns,-0.046558
+xf_station,setup_slack_ns,0.029475
 xf_station,synth_cells,24935
 xf_station,timed_endpoints,24848
 xf_station,wire_length_um,118659
