@@ -60,8 +60,9 @@ Plan review
      - Legal reset defaults. The start waits for S(F) - R >= 8,320 and for
        every station's model to be loaded.
      - ``test=earliest`` starts at the earliest frame the rule allows. The
-       sign-off gate simulation from random and all-ones starts (not run
-       yet).
+       sign-off gate simulation from random and all-ones starts passes on
+       both levels' netlists (runs R05.5 and R06), and ``make bench-starts``
+       on the RTL.
    * - DR-5
      - The packetizer could read a bank before its final drain and miss the
        last dump.
@@ -89,23 +90,23 @@ Plan review
      - Holding a whole 80-lag packet costs about 10,000 cells of the top.
      - medium
      - One packet per chain, at most 19 words held.
-     - Trial synthesis cell count of the top (not run yet). ``test=overrun``:
-       back-pressure longer than an integration.
+     - Synthesis of the top: 11,768 cells of its own (run R02).
+       ``test=overrun``: back-pressure longer than an integration.
    * - DR-9
      - Repeaters in the 6 um channels and 4 um end strips sit on rows too
        short for tap cells.
      - medium
      - Hard placement blockages over channels and end strips.
      - The project's floorplan check in CI (keep-outs), and sign-off
-       placement at the top (not run yet).
+       placement at the top (run R05.5).
    * - DR-10
      - One feed point per bump gives 2.2 to 2.5% drop at the top, over a 2%
        share.
      - medium
      - Split of 0.75% in the partition and 2.25% in the top, bumps fed over a
        16 um pad area.
-     - Sign-off IR at both levels and the project's script that adds the two
-       drops (not run yet).
+     - Sign-off IR at both levels (0.31% and 1.52%, runs R06 and R05.5) and
+       the project's script that adds the two drops (``make targets``).
 
 Second review
 -------------
@@ -200,3 +201,50 @@ Specification work
      - One status record; a second readout that ends before the first record
        is sent merges into it (newer number, summed counts).
      - ``test=overrun``.
+
+Implementation runs
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-19
+     - A functional scan budget of 780 ps, derived from the repeater figure of
+       the other spine wires, left the partition 131 ps for the first and
+       last flop of each chain, less than setup at SS and hold at FF need
+       under the derates (-46.6 ps).
+     - medium
+     - The budget follows the routed top, whose scan nets are repeated at
+       about 0.5 ps per um: 700 ps on each side.
+     - Runs R04 and R06; flat timing in run R05.5.
+   * - DR-20
+     - From an all-ones start, ``cmd_tready`` can be high in the first cycle
+       of reset, so a command beat offered there is taken and lost, and the
+       earliest start never comes.
+     - low
+     - The interface leaves that cycle undefined and the bench offers no beat
+       in it.
+     - Gate simulation from all ones (run R05.5), ``make bench-starts``.
+   * - DR-21
+     - The partition's abstract covers its own edge pins with obstructions, so
+       the top's router reaches none of the 1,352 partition pins.
+     - high
+     - The top routes on a copy of the abstract with a 72 nm window over each
+       pin.
+     - Run R05.1; sign-off macros and lvs at the top (run R05.5).
+   * - DR-22
+     - Balancing each partition clock pin to the partition's latest register
+       clocked its port registers 34.3 ps before the spine registers they
+       talk to.
+     - medium
+     - Each copy's clock pin gets its own driver, sized from the partition's
+       measured port-register insertion at SS and FF.
+     - The project's boundary check in flat timing: 23.2 ps at SS, 26.6 ps
+       at FF (run R05.5).
+
