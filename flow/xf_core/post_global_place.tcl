@@ -9,5 +9,5 @@ global_connect
 global_placement -incremental -timing_driven -routability_driven -density [place_density_with_lb_addon]
 estimate_parasitics -placement
 
-# scan_en is constant in every mode, so only this call gives its loads a buffer tree.
-repair_design -case_ports
+# scan_en buffer tree
+source $::env(SCAN_ENABLE_TCL)
