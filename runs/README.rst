@@ -25,6 +25,9 @@ R06    xf_station sign-off    24,935       +29.5     0        +8.0   1        0 
 R05 rows give flat timing (both levels' netlists with every copy's parasitics),
 setup at SS and hold at FF over both modes.
 
+The project's own checks, each with the bad input that made it fail once,
+are in `r07_project_checks.rst`_. Flat timing reports are in ``runs/flat/``.
+
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and holds
 the figures of the last whole sign-off run of each level.
 
@@ -34,3 +37,4 @@ the figures of the last whole sign-off run of each level.
 .. _r04_station_route.rst: r04_station_route.rst
 .. _r05_core_route.rst: r05_core_route.rst
 .. _r06_station_signoff.rst: r06_station_signoff.rst
+.. _r07_project_checks.rst: r07_project_checks.rst
