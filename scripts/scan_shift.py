@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of the partition's routed netlist: every chain is flushed with a pattern."""
+"""Scan shift simulation of a routed netlist, partitions included: every chain is flushed with a pattern."""
 
 import argparse
 import gzip
@@ -21,11 +21,16 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)
 PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
 
 
-def parse(netlist, top):
-    """Ports and instances of the top module: {name: (master, {pin: net})}."""
+def parse(netlist, top=None, blocks=None):
+    """Ports, instances and net drivers of one module, with a partition's bus pins split into bits."""
+    blocks = blocks or {}
     text = Path(netlist).read_text()
-    start = re.search(rf"^module\s+{re.escape(top)}\s*\(", text, re.M).start()
-    body = text[start:text.index("endmodule", start)]
+    if top is None:
+        top = re.search(r"^module\s+(\w+)", text, re.M).group(1)
+    header = re.search(rf"^module\s+{re.escape(top)}\s*\(", text, re.M)
+    if header is None:
+        sys.exit(f"{netlist}: no module {top}")
+    body = text[header.start():text.index("endmodule", header.start())]
     ports = {}
     for direction, width, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\]\s+)?([^;]+);", body, re.M):
         high = int(re.match(r"\[(\d+)", width).group(1)) if width else None
@@ -36,39 +41,130 @@ def parse(netlist, top):
         if master in ("module", "input", "output", "wire"):
             continue
         pins = {pin: net.strip() for pin, net in PIN.findall(connections + ",")}
+        if master in blocks:
+            pins = split_buses(pins, blocks[master]["ports"])
         instances[name.strip()] = (master, pins)
-    return ports, instances
 
-
-def trace(ports, instances, chains):
-    """Walks each chain back from its scan_out to its scan_in: flop names and the number of inversions."""
     drivers = {}
     for name, (master, pins) in instances.items():
-        for pin in ("Y", "QN", "Q", "H", "L"):
-            if pin in pins:
-                drivers[pins[pin]] = (name, master)
-    found = []
+        if master in blocks:
+            block_ports = blocks[master]["ports"]
+            outputs = [pin for pin in pins if block_ports.get(pin.split("[")[0], ("",))[0] == "output"]
+        else:
+            outputs = [pin for pin in ("Y", "QN", "Q", "H", "L") if pin in pins]
+        for pin in outputs:
+            drivers[pins[pin]] = (name, master, pin)
+    return {"name": top, "netlist": netlist, "ports": ports, "instances": instances, "drivers": drivers}
+
+
+def split_buses(pins, ports):
+    """Bus connections of a partition instance, as one net per bit ({msb, ..., lsb} or a whole bus)."""
+    bits = {}
+    for pin, net in pins.items():
+        high = ports.get(pin, ("", None))[1]
+        if high is None:
+            bits[pin] = net
+            continue
+        if net.startswith("{"):
+            nets = [part.strip() for part in net.strip("{}").split(",")]
+        else:
+            nets = [f"{net}[{bit}]" for bit in range(high, -1, -1)]
+        if len(nets) != high + 1:
+            sys.exit(f"pin {pin} has {len(nets)} nets for {high + 1} bits")
+        for bit, part in zip(range(high, -1, -1), nets):
+            bits[f"{pin}[{bit}]"] = part
+    return bits
+
+
+def walk(module, start, stop, blocks, label, inner):
+    """Walks back from net start to net stop: flops in shift order and the number of inversions.
+    A partition's scan_out[j] continues inside it from scan_out[j] to scan_in[j], then from its scan_in[j]."""
+    net, flops, inversions, steps = start, [], 0, 0
+    while net != stop:
+        steps += 1
+        if net not in module["drivers"] or steps > 100000:
+            sys.exit(f"{label}: cannot trace past net {net}")
+        name, master, pin = module["drivers"][net]
+        pins = module["instances"][name][1]
+        if master in blocks:
+            bit = re.fullmatch(r"scan_out\[(\d+)\]", pin)
+            if bit is None:
+                sys.exit(f"{label}: reaches {name} ({master}) at {pin}, which is no scan output")
+            bit = int(bit.group(1))
+            if (master, bit) not in inner:
+                inner[master, bit] = walk(blocks[master], f"scan_out[{bit}]", f"scan_in[{bit}]", blocks,
+                                          f"{label}, {master} chain {bit}", inner)
+            block_flops, block_inversions = inner[master, bit]
+            flops += [f"{name}/{flop}" for flop in reversed(block_flops)]
+            inversions += block_inversions
+            net = pins[f"scan_in[{bit}]"]
+        elif master.startswith("SDFH"):
+            flops.append(name)
+            inversions += 1
+            net = pins["SI"]
+        elif master.startswith("BUF") or master.startswith("HB"):
+            net = pins["A"]
+        elif master.startswith("INV"):
+            inversions += 1
+            net = pins["A"]
+        else:
+            sys.exit(f"{label}: {name} ({master}) is in the chain, neither a scan flop nor a buffer")
+    return list(reversed(flops)), inversions
+
+
+def trace(module, chains, blocks):
+    """Every chain of the module: its flops, whether it inverts, and whether it passes through a partition."""
+    found, inner = [], {}
     for index in range(chains):
-        net, flops, inversions, steps = f"scan_out[{index}]", [], 0, 0
-        while net != f"scan_in[{index}]":
-            steps += 1
-            if net not in drivers or steps > 100000:
-                sys.exit(f"chain {index}: cannot trace past net {net}")
-            name, master = drivers[net]
-            pins = instances[name][1]
-            if master.startswith("SDFH"):
-                flops.append(name)
-                inversions += 1
-                net = pins["SI"]
-            elif master.startswith("BUF") or master.startswith("HB"):
-                net = pins["A"]
-            elif master.startswith("INV"):
-                inversions += 1
-                net = pins["A"]
-            else:
-                sys.exit(f"chain {index}: {name} ({master}) is in the chain, neither a scan flop nor a buffer")
-        found.append((list(reversed(flops)), inversions % 2))
+        flops, inversions = walk(module, f"scan_out[{index}]", f"scan_in[{index}]", blocks, f"chain {index}", inner)
+        found.append((flops, inversions % 2, any("/" in flop for flop in flops)))
     return found
+
+
+def scan_flops(module, blocks):
+    """Scan flops of the module and of its partitions, (own, in partitions)."""
+    own = inside = 0
+    for master, _ in module["instances"].values():
+        if master in blocks:
+            inside += sum(1 for cell, _ in blocks[master]["instances"].values() if cell.startswith("SDFH"))
+        elif master.startswith("SDFH"):
+            own += 1
+    return own, inside
+
+
+def tie_low(text, flop):
+    """The netlist text with the scan input of one flop tied low."""
+    head = re.search(rf"^\s*SDFH\w*\s+{re.escape(flop)}\s*\(", text, re.M)
+    if head is None:
+        sys.exit(f"flop {flop} not found for the cut")
+    close = text.index(");", head.start())
+    cut = re.sub(r"\.SI\([^)]*\)", ".SI(1'b0)", text[head.start():close], count=1)
+    return text[:head.start()] + cut + text[close:]
+
+
+def cut_chain(netlist, block_netlists, blocks, flop, out):
+    """Copies of the netlists with one flop's SI tied low. A flop in a partition is cut in a renamed copy
+    of the partition module that only its own instance uses, so the other partitions still shift."""
+    if "/" not in flop:
+        path = out / "cut.v"
+        path.write_text(tie_low(Path(netlist).read_text(), flop))
+        return path, block_netlists
+    instance, inner = flop.split("/", 1)
+    top_text = Path(netlist).read_text()
+    master = next(name for name in blocks if re.search(rf"^\s*{name}\s+{re.escape(instance)}\s*\(", top_text, re.M))
+    top_text = re.sub(rf"^(\s*){master}(\s+{re.escape(instance)}\s*\()", rf"\g<1>{master}_cut\2", top_text,
+                      count=1, flags=re.M)
+    path = out / "cut.v"
+    path.write_text(top_text)
+
+    source = blocks[master]["netlist"]
+    block_text = Path(source).read_text()
+    start = re.search(rf"^module\s+{master}\s*\(", block_text, re.M).start()
+    end = block_text.index("endmodule", start) + len("endmodule")
+    module = tie_low(block_text[start:end], inner).replace(f"module {master}", f"module {master}_cut", 1)
+    copy = out / "cut_block.v"
+    copy.write_text(block_text + "\n" + module + "\n")
+    return path, [copy if block == source else block for block in block_netlists]
 
 
 def cell_models(out):
@@ -95,9 +191,11 @@ def cell_models(out):
     return models
 
 
-def bench(ports, chains, length, seed):
+def bench(top, ports, chains, length, seed):
     """The testbench: scan_en high, one pattern bit a cycle into every chain, checked at scan_out."""
     rng = random.Random(seed)
+    through = sum(1 for _, _, block in chains if block)
+    split = through > 0
     lines = ["`timescale 1ns/1ps", "module scan_tb;", "  logic clk = 1'b0;", "  always #5 clk = ~clk;", ""]
     connections = []
     for name, (direction, high) in ports.items():
@@ -107,16 +205,19 @@ def bench(ports, chains, length, seed):
             continue
         lines.append(f"  logic {width}{name};")
         connections.append(f".{name}({name})")
-    lines += ["", "  xf_station dut (" + ", ".join(connections) + ");", ""]
+    lines += ["", f"  {top} dut (" + ", ".join(connections) + ");", ""]
     patterns = []
-    for index, (flops, parity) in enumerate(chains):
+    for index, (flops, parity, _) in enumerate(chains):
         bits = [rng.randint(0, 1) for _ in range(length)]
         patterns.append(bits)
         value = "".join(str(bit) for bit in reversed(bits))
         lines.append(f"  localparam logic [{length - 1}:0] PATTERN{index} = {length}'b{value};")
         lines.append(f"  localparam int LENGTH{index} = {len(flops)};")
         lines.append(f"  logic INVERTS{index} = 1'b{parity};")
-    lines += ["", "  int cycle = 0;", "  int errors = 0;", "  int checked = 0;", ""]
+    lines += ["", "  int cycle = 0;", "  int errors = 0;", "  int checked = 0;"]
+    if split:
+        lines += ["  int checked_block = 0;", "  int checked_own = 0;"]
+    lines.append("")
     lines.append("  initial begin")
     lines.append('    if ($test$plusargs("flip")) begin')
     lines += [f"      INVERTS{index} = ~INVERTS{index};" for index in range(len(chains))]
@@ -133,6 +234,7 @@ def bench(ports, chains, length, seed):
         lines += [
             f"      if (cycle >= LENGTH{index}) begin",
             f"        checked++;",
+            *([f"        checked_{'block' if chains[index][2] else 'own'}++;"] if split else []),
             f"        if (scan_out[{index}] !== (PATTERN{index}[cycle - LENGTH{index}] ^ INVERTS{index})) begin",
             f"          errors++;",
             f"          if (errors <= 10) $display(\"chain {index} cycle %0d: scan_out %b, expected %b\", cycle, scan_out[{index}], PATTERN{index}[cycle - LENGTH{index}] ^ INVERTS{index});",
@@ -142,6 +244,9 @@ def bench(ports, chains, length, seed):
         ]
     lines += ["      @(posedge clk);", "      cycle++;", "    end"]
     lines.append('    $display("checked %0d bits at scan_out, %0d wrong", checked, errors);')
+    if split:
+        lines.append('    $display("by level: %0d bits through partition flops on %0d chains, %0d bits through '
+                     f'top flops only on %0d chains", checked_block, {through}, checked_own, {len(chains) - through});')
     lines.append('    if (errors == 0 && checked > 0) $display("SCAN PASS"); else $display("SCAN FAIL");')
     lines += ["    $finish;", "  end", "", "endmodule", ""]
     return "\n".join(lines)
@@ -157,35 +262,46 @@ def main():
     parser.add_argument("--jobs", default="4")
     parser.add_argument("--flip", action="store_true", help="expect the wrong polarity at every scan output")
     parser.add_argument("--break-chain", type=int, help="cut this chain at its middle flop in a copy of the netlist")
+    parser.add_argument("--block", action="append", default=[],
+                        help="netlist of a partition instantiated in the top, compiled with it and traced through")
     args = parser.parse_args()
 
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    ports, instances = parse(args.netlist, args.top)
-    chains = trace(ports, instances, args.chains)
-    flops = sum(len(flops) for flops, _ in chains)
-    scan_flops = sum(1 for master, _ in instances.values() if master.startswith("SDFH"))
-    for index, (chain, parity) in enumerate(chains):
-        print(f"chain {index}: {len(chain)} flops, {'inverts' if parity else 'keeps polarity'}")
-    print(f"{flops} of {scan_flops} scan flops are on a chain")
+    blocks = {}
+    for netlist in args.block:
+        block = parse(netlist)
+        blocks[block["name"]] = block
+    module = parse(args.netlist, args.top, blocks)
+    chains = trace(module, args.chains, blocks)
+    for index, (chain, parity, through) in enumerate(chains):
+        where = f", {len([flop for flop in chain if '/' in flop])} of them in partitions" if through else ""
+        print(f"chain {index}: {len(chain)} flops{where}, {'inverts' if parity else 'keeps polarity'}")
 
-    netlist = Path(args.netlist)
+    # flops of both levels
+    on_chain = [flop for chain, _, _ in chains for flop in chain]
+    own_on_chain = sum(1 for flop in on_chain if "/" not in flop)
+    own, inside = scan_flops(module, blocks)
+    flops, total = len(set(on_chain)), own + inside
+    if blocks:
+        print(f"top flops: {own_on_chain} of {own} on a chain; partition flops: {len(on_chain) - own_on_chain} "
+              f"of {inside} on a chain")
+    print(f"{flops} of {total} scan flops are on a chain")
+    if len(on_chain) != flops:
+        print(f"SCAN FAIL: {len(on_chain) - flops} flops are on more than one chain")
+
+    netlist, block_netlists = Path(args.netlist), list(args.block)
     if args.break_chain is not None:
-        chain, _ = chains[args.break_chain]
+        chain = chains[args.break_chain][0]
         victim = chain[len(chain) // 2]
-        text = netlist.read_text()
-        head = text.index(victim if victim.startswith("\\") else f" {victim} ")
-        close = text.index(");", head)
-        cut = re.sub(r"\.SI\([^)]*\)", ".SI(1'b0)", text[head:close], count=1)
-        netlist = out / "cut.v"
-        netlist.write_text(text[:head] + cut + text[close:])
+        netlist, block_netlists = cut_chain(args.netlist, block_netlists, blocks, victim, out)
         print(f"chain {args.break_chain} cut at {victim}: its SI is tied low")
 
-    length = 2 * max(len(chain) for chain, _ in chains)
-    (out / "scan_tb.sv").write_text(bench(ports, chains, length, args.seed))
+    length = 2 * max(len(chain) for chain, _, _ in chains)
+    (out / "scan_tb.sv").write_text(bench(module["name"], module["ports"], chains, length, args.seed))
     models = cell_models(out)
     build = out / "obj"
-    sources = [out / "scan_tb.sv", netlist.resolve(), models,
+    sources = [out / "scan_tb.sv", netlist.resolve(), *(Path(block).resolve() for block in block_netlists), models,
                ROOT / "tb/cells/ICGx1_ASAP7_75t_R.sv", ROOT / "tb/cells/fakeram_256x64.sv"]
     key = hashlib.sha256(b"".join(Path(path).read_bytes() for path in sources)).hexdigest()
     stamp = build / "sources.sha256"
@@ -199,9 +315,9 @@ def main():
                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     print(run.stdout.strip())
     verdicts = [line for line in run.stdout.splitlines() if line.startswith("SCAN ")]
-    passed = run.returncode == 0 and verdicts == ["SCAN PASS"] and flops == scan_flops
-    if flops != scan_flops:
-        print(f"SCAN FAIL: {scan_flops - flops} scan flops are on no chain")
+    passed = run.returncode == 0 and verdicts == ["SCAN PASS"] and flops == total == len(on_chain)
+    if flops != total:
+        print(f"SCAN FAIL: {total - flops} scan flops are on no chain")
     sys.exit(0 if passed else 1)
 
 

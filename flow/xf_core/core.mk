@@ -58,6 +58,12 @@ final-core: route-core
 gds-core: final-core
 	$(CORE_STAGE) gds
 
+# every chain of the routed top flushed in simulation, through the partitions' own chains
+.PHONY: scan-shift-core
+scan-shift-core: final-core
+	python3 scripts/scan_shift.py --netlist $(CORE_RESULTS)/6_final.v --top xf_core --chains 36 \
+	  --block $(STATION_VIEWS)/xf_station.v --out $(CORE)/scan_shift --jobs 8
+
 # one of our scripts in the steps' setting: make core-script SCRIPT=file.tcl
 core-script:
 	$(CORE_STAGE) --script $(SCRIPT)
