@@ -40,6 +40,14 @@ Scan shift simulation (``make scan-shift-station``)
   flop: 729 wrong, ``SCAN FAIL``. With the wrong polarity expected: 6,103
   wrong, ``SCAN FAIL``.
 
+Scan shift simulation of the top (``make scan-shift-core``)
+  On the routed core with the routed partition netlist in all eight
+  instances: all 54,112 scan flops on a chain (5,336 in the top, 48,776 in the
+  partitions), 55,688 bits checked at ``scan_out``, 0 wrong, ``SCAN PASS``.
+  Chains 0 to 31 hold 1,524 or 1,525 partition flops, chains 32 to 35 1,334
+  top flops. With chain 13 cut inside ``u_station3``: 779 wrong, ``SCAN
+  FAIL``. With the wrong polarity expected: 55,688 wrong, ``SCAN FAIL``.
+
 Four-state reset run (``make reset-xcheck``)
   From unknown state, no control output unknown after reset in ``earliest``
   (19,587 cycles) and ``reset`` (36,778 cycles). On a copy of the RTL without
