@@ -449,8 +449,8 @@ that flat timing allows between the registers on the two sides of a partition bo
    * - ``rst_n``, ``station_id``, ``frm_*``, ``bc_in``, ``reg_*``
      - reset pipeline, ``bcast_hub`` and ``model_engine`` near the centre, to
        the far pin of an outer partition
-     - 220 um
-     - 312 ps
+     - 225 um
+     - 318 ps
      - in 330 ps
    * - ``smp_data``
      - ``lane_ingress`` at the west end, to stations 3 and 7
@@ -478,9 +478,9 @@ that flat timing allows between the registers on the two sides of a partition bo
      - 4.36 ns
      - 4.4 ns
 
-The centre-fed registers sit up to 75 um off the die's centre, so the longest
-of those wires is 220 um, and the top needs (89 + 1.06 x 170) x 1.05 + 30 =
-312 ps of its 330. The partition then has 941 - 30 - 330 = 581 ps (450: 461
+The centre-fed registers sit off the die's centre, so the longest of those
+wires is 225 um (221 um measured, from the reset pipeline to ``u_station0``),
+and the top needs (89 + 1.06 x 175) x 1.05 + 30 = 318 ps of its 330. The partition then has 941 - 30 - 330 = 581 ps (450: 461
 ps) from an input pin to its port register, where it needs about 90 ps, and
 611 ps from its clock to an output pin, where it needs about 130.
 

@@ -20,6 +20,7 @@ R04    xf_station GDS S6      24,935       -46.6     -255     +8.0   1        0 
 R05.3  xf_core    GDS         11,768       +24.6     0        +6.1   1        0     -            `r05_core_route.rst`_
 R05.5  xf_core    GDS         11,768       +22.2     0        +8.0   1        0     3,238        `r05_core_route.rst`_
 R06    xf_station sign-off    24,935       +29.5     0        +8.0   1        0     4,529        `r06_station_signoff.rst`_
+R08    xf_core    sign-off    11,754       +49.4     0        +9.9   1        0     3,238        `r08_core_signoff.rst`_
 ====== ========== =========== ============ ========= ======== ====== ======== ===== ============ ===========================
 
 R05 rows give flat timing (both levels' netlists with every copy's parasitics),
@@ -38,3 +39,4 @@ the figures of the last whole sign-off run of each level.
 .. _r05_core_route.rst: r05_core_route.rst
 .. _r06_station_signoff.rst: r06_station_signoff.rst
 .. _r07_project_checks.rst: r07_project_checks.rst
+.. _r08_core_signoff.rst: r08_core_signoff.rst

@@ -11,13 +11,13 @@ import views
 BUDGETS = views.ROOT / "signoff" / "xf_station.toml"
 EPSILON = 1e-3
 
-# Longest spine wire that each budget was derived for: the centre-fed ports (220 um, since
+# Longest spine wire that each budget was derived for: the centre-fed ports (225 um, since
 # their registers sit off the die's centre), the outputs to the hub and column registers
 # (150 um), the samples from the west end and the readout requests from the east end
 # (255 um), and the scan ports from the top's west pins (320 um, which also bounds every
 # port in shift).
 DERIVED_LENGTH = {
-    ("INPUT", 0.330): 220.0,
+    ("INPUT", 0.330): 225.0,
     ("INPUT", 0.450): 255.0,
     ("OUTPUT", 0.300): 150.0,
     ("INPUT", 0.700): 320.0,
