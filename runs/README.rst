@@ -26,6 +26,7 @@ R08    xf_core    sign-off    11,754       +49.4     0        +9.9   1        0 
 R05 rows give flat timing (both levels' netlists with every copy's parasitics),
 setup at SS and hold at FF over both modes.
 
+Mutants, coverage and random starts are in `r09_mutants_coverage.rst`_.
 The project's own checks, each with the bad input that made it fail once,
 are in `r07_project_checks.rst`_. Flat timing reports are in ``runs/flat/``.
 
@@ -40,3 +41,4 @@ the figures of the last whole sign-off run of each level.
 .. _r06_station_signoff.rst: r06_station_signoff.rst
 .. _r07_project_checks.rst: r07_project_checks.rst
 .. _r08_core_signoff.rst: r08_core_signoff.rst
+.. _r09_mutants_coverage.rst: r09_mutants_coverage.rst
