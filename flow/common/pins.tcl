@@ -1,4 +1,4 @@
-# Pin placement helpers
+# Pin placement procedures
 
 # Port names of the patterns in order, bits ascending, with an empty name between groups.
 proc pin_sequence {groups} {
