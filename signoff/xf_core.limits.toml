@@ -67,7 +67,12 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# sustained throughput of the workload run: 40 chains x lags per chain, at least 12 lags
+# sustained throughput of the workload run: 40 chains x 16 lags per chain
 [[goal]]
 figure = "bench_lag_products_per_cycle"
-min = 480
+min = 640
+
+# outline at RTL freeze: 290.304 x 341.01 um, eight partitions with 6 um channels on a 30 um spine
+[[goal]]
+figure = "die_area_um2"
+max = 99000

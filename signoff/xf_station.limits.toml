@@ -30,3 +30,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 66.096 x 155.52 um, cells and SRAMs at 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10280
