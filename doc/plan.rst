@@ -419,8 +419,13 @@ smaller top. The outline is 66.096 x 155.52 um (1:2.35). The project's target
 check holds the outline to a starting utilization within 0.5 points of 56%
 and an aspect within 0.15 of 1:2.5, the closest that the grid allows. The top is
 290.304 x 341.01 um, with a 29.97 um spine, 6.048 um channels and 3.888 um
-end strips. These figures are regenerated with each synthesis until the
-outline is frozen.
+end strips. These figures were derived once, from the synthesis at the RTL
+freeze, and are fixed figures of the floorplan script (``flow/common/floorplan.py``);
+synthesis no longer moves them, and the sign-off limits hold the die areas to
+10,280 and 99,000 um2. The target check still computes the starting
+utilization from each synthesis against 56%, so a drift of the synthesized
+area shows as a failing check, not as a new outline. The script's
+``--derive`` option shows the outline that the grid search would pick today.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -18,6 +18,11 @@ Y_GRID = 8.64
 STATION_UTILIZATION = 0.56
 STATION_ASPECT = 2.5   # height over width
 
+# The partition outline, frozen at RTL freeze (plan, Sizing): 153 x 0.432 um by 18 x 8.64 um.
+# The top follows from it, 290.304 x 341.01 um.
+STATION_WIDTH = 66.096
+STATION_HEIGHT = 155.52
+
 SPINE = 30.0           # between the two rows of partitions
 CHANNEL = 6.0          # between partitions of a row
 END_STRIP = 4.0        # west and east of each row
@@ -67,15 +72,15 @@ def areas(masters, sizes, blocks):
     return cells, macros
 
 
-def station(args):
-    sizes = lef_sizes(args.lef)
-    masters = netlist_masters(args.netlist, "xf_station")
-    blocks = {name: sizes[name] for name in masters if name.startswith("fakeram")}
-    cells, macros = areas(masters, sizes, blocks)
-    target = (cells + macros) / STATION_UTILIZATION
+def derive(cells, macros):
+    """The grid outline that the plan's Sizing section derived once, at RTL freeze.
 
-    # Of the grid outlines within half a point of 56% and 0.15 of 1:2.5, the one that
-    # makes the core smallest is taken; its area counts sixteen times on the die.
+    Of the grid outlines within half a point of 56% and 0.15 of 1:2.5, the one that makes
+    the core smallest is taken; its area counts sixteen times on the die. The layout no
+    longer calls this: python3 flow/common/floorplan.py xf_station NETLIST OUT --derive shows
+    what it would pick today.
+    """
+    target = (cells + macros) / STATION_UTILIZATION
     best = None
     for rows in range(1, 200):
         height = round(rows * Y_GRID, 4)
@@ -85,8 +90,24 @@ def station(args):
         if abs(utilization - STATION_UTILIZATION) > 0.005 or abs(height / width - STATION_ASPECT) > 0.15:
             continue
         if best is None or core_area < best[0]:
-            best = (core_area, width, height, utilization)
-    _, width, height, utilization = best
+            best = (core_area, width, height)
+    if best is None:
+        raise SystemExit("no grid outline within the sizing tolerances")
+    return best[1], best[2]
+
+
+def station(args):
+    sizes = lef_sizes(args.lef)
+    masters = netlist_masters(args.netlist, "xf_station")
+    blocks = {name: sizes[name] for name in masters if name.startswith("fakeram")}
+    cells, macros = areas(masters, sizes, blocks)
+    if args.derive:
+        width, height = derive(cells, macros)
+    else:
+        width, height = STATION_WIDTH, STATION_HEIGHT
+    # The starting utilization is reported from today's synthesis; the target check holds it
+    # to 56%, so a drift of the synthesized area shows as a failing check, not as a new die.
+    utilization = (cells + macros) / (width * height)
 
     outline = {
         "level": "xf_station",
@@ -176,6 +197,8 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--station", help="outline of the partition, for the core")
+    parser.add_argument("--derive", action="store_true",
+                        help="derive the partition outline from the synthesized area instead of the frozen one")
     args = parser.parse_args()
     (station if args.level == "xf_station" else core)(args)
 
