@@ -61,13 +61,9 @@ function: function-station function-core
 ci:
 	scripts/run_ci.sh
 
-# Both levels from a clean checkout to GDS, the whole sign-off of each (the
-# partition first, since the top's levels check reads its report) and the
-# project's own checks. It takes several hours and runs outside CI.
+# Both levels from a clean checkout to GDS, the whole sign-off of each (the partition
+# first, since the top's levels check reads its report), flat timing with boundary skew,
+# scan flush through both levels' final netlists, the random-start bench, the four-state
+# reset runs and the target checks. Several hours; the summary is build/signoff_all/summary.txt.
 signoff:
-	$(MAKE) final-station views-station scan-shift-station
-	signoff run signoff/xf_station.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) core
-	signoff run signoff/xf_core.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) targets bench-starts reset-xcheck
-
+	scripts/signoff_all.sh

@@ -60,9 +60,10 @@ gds-core: final-core
 
 # every chain of the routed top flushed in simulation, through the partitions' own chains
 .PHONY: scan-shift-core
+SCAN_JOBS ?= 8
 scan-shift-core: final-core
 	python3 scripts/scan_shift.py --netlist $(CORE_RESULTS)/6_final.v --top xf_core --chains 36 \
-	  --block $(STATION_VIEWS)/xf_station.v --out $(CORE)/scan_shift --jobs 8
+	  --block $(STATION_VIEWS)/xf_station.v --out $(CORE)/scan_shift --jobs $(SCAN_JOBS)
 
 # one of our scripts in the steps' setting: make core-script SCRIPT=file.tcl
 core-script:

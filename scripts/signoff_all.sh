@@ -1,0 +1,79 @@
+#!/bin/sh
+# The whole sign-off of both levels and every project check that it rests on (make signoff).
+#
+# Both levels are built to GDS from the committed sources, each level's sign-off is run
+# whole (comparing its figures with runs/signoff.csv, never writing it), and the project's
+# own checks run on the same databases. A step that cannot run counts as failed, and so
+# does a sign-off verdict other than SIGNOFF PASS. Thread counts are pinned (flow.mk and
+# below), so that a repeat gives the same layout.
+#
+# Order: the partition to GDS and its views; then its sign-off and scan flush beside the
+# top's layout and flat timing; then the top's sign-off (its levels check reads the
+# partition's report) beside the simulations; the target checks last, since they read
+# both sign-off reports.
+cd "$(dirname "$0")/.."
+out=build/signoff_all
+mkdir -p "$out"
+summary=$out/summary.txt
+: > "$summary"
+STATION_JOBS=${STATION_JOBS:-4}
+CORE_JOBS=${CORE_JOBS:-11}
+
+note() { echo "$*" | tee -a "$summary"; }
+
+# step NAME COMMAND...: runs one step, logs it and notes its result
+step() {
+  name=$1; shift
+  begin=$(date +%s)
+  "$@" > "$out/$name.log" 2>&1
+  status=$?
+  seconds=$(( $(date +%s) - begin ))
+  if [ "$status" -eq 0 ]; then
+    note "PASS   $name  ($seconds s)"
+  else
+    note "FAIL   $name  (exit $status, $seconds s; last lines of $out/$name.log below)"
+    tail -n 15 "$out/$name.log" | sed 's/^/         /' | tee -a "$summary"
+  fi
+  return $status
+}
+
+pass_line() { tail -n 1 "$out/$1.log" | grep -q '^SIGNOFF PASS'; }
+
+note "make signoff at $(git rev-parse --short HEAD)$(git diff --quiet HEAD || echo ' with uncommitted changes'), started $(date -u '+%Y-%m-%d %H:%M UTC')"
+
+# 1. the partition to GDS and its timing views, one corner a session
+step station-layout make --no-print-directory final-station views-station check-floorplan-station
+
+# 2. its sign-off and scan flush, beside the top's layout and flat timing
+(
+  step signoff-xf_station signoff run signoff/xf_station.toml -j "$STATION_JOBS"
+  pass_line signoff-xf_station || note "FAIL   signoff-xf_station verdict: $(tail -n 1 "$out/signoff-xf_station.log")"
+  step scan-shift-station make --no-print-directory scan-shift-station
+) &
+station_job=$!
+step core-layout make --no-print-directory place-core core check-floorplan-core
+wait $station_job
+
+# 3. the top's sign-off, beside the simulations of the final netlists and the RTL
+(
+  step scan-shift-core make --no-print-directory scan-shift-core SCAN_JOBS=3
+  step bench-starts make --no-print-directory bench-starts
+  step reset-xcheck make --no-print-directory reset-xcheck
+) &
+sim_job=$!
+step signoff-xf_core signoff run signoff/xf_core.toml -j "$CORE_JOBS"
+pass_line signoff-xf_core || note "FAIL   signoff-xf_core verdict: $(tail -n 1 "$out/signoff-xf_core.log")"
+wait $sim_job
+
+# 4. the targets that sign-off does not measure; they read both sign-off reports
+step targets make --no-print-directory targets
+
+# verdict lines of both levels and the flat timing summary, for the run record
+for level in xf_station xf_core; do
+  note "$level: $(tail -n 1 "$out/signoff-$level.log")"
+done
+[ -f build/flat/summary.txt ] && sed 's/^/flat: /' build/flat/summary.txt >> "$summary"
+
+failed=$(grep -c '^FAIL' "$summary")
+note "make signoff finished $(date -u '+%Y-%m-%d %H:%M UTC'): $(grep -c '^PASS' "$summary") steps passed, $failed failed"
+[ "$failed" -eq 0 ]
