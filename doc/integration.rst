@@ -1,0 +1,545 @@
+Wodonga-XF integration notes
+============================
+
+Wodonga-XF is the eight-station XF correlator core of the array correlator, in
+ASAP7 at 1.0625 GHz (941 ps). The chip carries sixteen copies, one per 531 MHz
+sub-band. A copy is one hard block, ``xf_core``, in which eight hardened
+station partitions (``xf_station``) sit in two rows on a horizontal spine that
+holds the top logic. Station lanes and the clock enter on the west edge, and
+the command and result streams use the east edge.
+
+Both levels are signed off, the partition in run R06 and the top in run R08,
+which judged the layout of run R05.5. Flat timing of both levels together is
+clean on the same layouts (run R05.5). Each figure below stands in a table
+with the run that made it.
+
+.. figure:: images/xf_core_routed.png
+   :width: 360
+
+   The routed core (run R05.5). Stations 0 to 3 lie above the spine and 4 to 7
+   below it, with the M8 and M9 straps over all.
+
+Placing the core
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - Core outline
+     - 290.304 x 341.01 um (98,997 um2)
+     - frozen (the plan, section Sizing), area from run R08
+   * - Partition outline
+     - 66.096 x 155.52 um, eight copies
+     - frozen, the plan, section Sizing
+   * - Spine
+     - 29.97 um high, across the full width
+     - the plan, section Sizing
+   * - Channels between partitions
+     - 6.048 um
+     - the plan, section Sizing
+   * - End strips, west and east of each row
+     - 3.888 um
+     - the plan, section Sizing
+   * - Cells
+     - 211,180, with 16 SRAM macros
+     - run R08
+
+The outline no longer follows synthesis, and sign-off holds the die area under
+99,000 um2.
+
+Place all copies in R0. The pins lie on the west and east edges on M4 and M6,
+which run east to west, and the grid has horizontal M8 and vertical M9 straps.
+A rotated copy would put the pins on the north and south edges across their
+layers and turn the straps against the kit's preferred directions, which rules
+out R90, R270 and their mirrored forms. The mirrored forms MX, MY and R180 keep
+the directions but not the tracks. The kit's tracks start a fraction of a pitch
+from the origin (M4 at 12 nm on a 48 nm pitch, for example), and the height of
+341.01 um is a whole number of rows (1,263) but not of M4, M6 or M8 pitches. A
+mirrored copy therefore lands its tracks, pins included, between those of an R0
+copy, and no single shift of its origin puts all layers back on their tracks.
+MY and R180 would also bring the lanes and the clock in from the east. The core
+was laid out, checked and analysed for IR drop in R0 only.
+
+Place each copy with its origin on a multiple of 8.64 um from the origin of the
+chip's tracks, assuming the chip uses the kit's track pattern as the core does.
+That step is a whole number of rows (32), sites and tracks on all layers from
+M1 to M9, and keeps the core's tracks on the chip's.
+
+The outline is also the core area. Spine rows and pins reach the west and east
+edges, the partitions of both rows touch the north and south edges, and the
+supply grid covers the whole outline. The core therefore has no halo, and the
+chip must leave around it the spacing that the kit's rules need. None of our
+DRC runs had anything placed next to the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use in the core
+   * - M1
+     - cell pins and rails
+   * - M2
+     - signals, cell rails
+   * - M3, M4
+     - signals, pins on M4
+   * - M5, M6
+     - signals, straps at 4.32 um, pins on M6, the partitions' supply pins on M6
+   * - M7
+     - signals of the top, via stacks from M6 to M9
+   * - M8
+     - horizontal VDD and VSS straps
+   * - M9
+     - vertical VDD and VSS straps, the core's supply pins
+   * - V9, Pad
+     - not used, free for the chip's bumps
+
+Treat the whole outline as a placement and routing blockage from M1 to M9. No
+chip wire may cross the core, because its straps occupy M8 and M9 across the
+whole outline and the core was signed off with nothing above them. Inside the
+outline, hard placement blockages cover the channels and end strips, whose rows
+are too short for tap cells, and the partitions are fixed with a 0.5 um halo.
+Neither needs anything from the chip.
+
+Pins
+----
+
+All 226 signal pins lie on the west and east edges within the span of the
+spine, from 156.5 to 184.5 um above the south edge, alternately on M4 and M6.
+Along each edge the groups follow from south to north, bits in ascending
+order, with one empty slot between groups. The Pin plan gives the position and
+layer of each pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, from the south
+     - Interface
+   * - west
+     - ``scan_in[35:0]``
+     - scan
+   * - west
+     - ``scan_en``, ``rst_n``, ``clk``
+     - scan, reset, clock
+   * - west
+     - ``lane_frame``, ``lane_data[15:0]``
+     - station lanes
+   * - west
+     - ``scan_out[35:0]``
+     - scan
+   * - east
+     - ``cmd_tvalid``, ``cmd_tlast``, ``cmd_tready``, ``cmd_tdata[63:0]``
+     - command stream
+   * - east
+     - ``res_tready``, ``res_tvalid``, ``res_tlast``, ``res_tdata[63:0]``
+     - result stream
+
+The core's constraints give the chip's side of each hop as an input or output
+delay, as the specification sets them. Both count from the mean clock arrival
+at the core's registers, not from the ``clk`` pin (see Clock). An input
+delay is the latest (max) and earliest (min) time at which the chip's data
+reaches the pin. An output delay is the time that the chip needs after the pin
+before its capturing edge (max), and its hold need (min).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - func, max
+     - func, min
+     - Outside
+   * - ``lane_data``, ``lane_frame``
+     - in
+     - 380 ps
+     - 0
+     - ingest block, adjacent
+   * - ``cmd_tdata``, ``cmd_tvalid``, ``cmd_tlast``, ``res_tready``
+     - in
+     - 470 ps
+     - 0
+     - fabric, across the die
+   * - ``cmd_tready``, ``res_tdata``, ``res_tvalid``, ``res_tlast``
+     - out
+     - 470 ps
+     - 0
+     - fabric, across the die
+   * - ``rst_n``, ``scan_in``
+     - in
+     - 470 ps
+     - 0
+     - as the fabric's ports
+   * - ``scan_out``
+     - out
+     - 470 ps
+     - 0
+     - as the fabric's ports
+   * - ``scan_en``
+     - in
+     - held at 0
+     -
+     -
+
+In shift all ports have 4.0 ns in and out (min 0), 40% of the 10 ns period.
+The scan ports of chains 0 to 31 pass no register in the top. In func the
+chip's 470 ps, the top's wire and the partitions' first and last flops share
+one cycle. The core was timed with a ``BUFx4_ASAP7_75t_R`` driving each
+input, ``clk`` included, and 4 fF on each output. A weaker driver or a larger
+load needs the core's port paths timed again.
+
+Clock
+-----
+
+``clk`` enters on the west edge on M4, near the middle of the spine. The top's
+tree runs along the spine and gives each partition's clock pin a driver of its
+own, sized so that the partition's port registers meet the spine registers
+that talk to them (run R05). The chip's tree sees the ``clk`` pin as one sink
+with the core's insertion delay behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Run
+   * - Period
+     - 941 ps in func, 10 ns (100 MHz) in shift
+     -
+     - specification
+   * - Uncertainty, both modes
+     - 30 ps setup, 8 ps hold
+     -
+     - specification
+   * - ``clk`` pin to the core's registers, sign-off latency
+     - 391 ps
+     - not recorded
+     - R08
+   * - ``clk`` pin to the spine registers at the partition ports
+     - 414 to 425 ps
+     - 224 to 235 ps
+     - R05.5, flat
+   * - ``clk`` pin to the partitions' port registers
+     - 402 to 421 ps
+     - 239 to 256 ps
+     - R05.5, flat
+   * - ``clk`` pin to the partitions' clock pins
+     - 222 to 227 ps
+     - 128 to 137 ps
+     - R05.5, flat
+   * - Skew of the core's tree
+     - 15.6 ps
+     -
+     - R08
+   * - Spread of the core's port registers about their mean
+     - 8.0 ps
+     -
+     - R05.5
+   * - Clock slew at the registers, typical corner
+     - 24.9 ps
+     -
+     - R05.5
+
+The flat figures are late arrivals with the 5% derate, from the boundary
+reports of flat timing. Setup and hold also carry 5% derates on cells and nets,
+and 10% on the SRAMs.
+
+The chip's registers that talk to the core should see the clock at the core's
+mean register arrival, that is the arrival at the ``clk`` pin plus the latency
+above. The core's budgets set nothing aside for a difference between the two
+beyond the uncertainty in the table. Any skew that the chip's tree adds comes
+out of the chip's share of the hop for setup, and needs as much minimum delay
+on the chip's side for hold. We suggest keeping it within the 30 ps that the
+core allows between registers across its partition boundaries (the plan,
+section Clock, power and test).
+
+Reset
+-----
+
+``rst_n`` is a synchronous, active-low reset. It is sampled by a register in
+the top and passes a pipeline of equal depth to every partition, and the whole
+core leaves reset in one cycle. It is timed as a synchronous input (470 ps in
+func), so the chip's reset controller must assert and release it in step with
+``clk``. It must be held low for at least 8 cycles, which flushes the strobes
+and swaps in flight in the spine and the port registers. With R the first cycle of ``rst_n`` high, the ports behave as
+the interface gives in its section Reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Ports
+   * - first cycle of ``rst_n`` low
+     - outputs undefined, and a command beat accepted here is lost
+   * - second cycle low up to R+3
+     - ``cmd_tready`` and ``res_tvalid`` low, lane samples and frame marks
+       ignored
+   * - R+4 on
+     - ``cmd_tready`` high, the first command beat and frame mark accepted
+
+A reset in mid-packet cuts a result packet short without ``res_tlast``. The
+chip's reset controller must tell the receiver, which then discards that
+packet. The first integration can start no earlier than 8,320 cycles after R,
+once the delay lines hold samples written since reset (the plan, section
+Start).
+
+Scan
+----
+
+All flops are scan flops, and the resets are synchronous. With the flops taking
+SI in shift, ``rst_n`` has no effect there. Chains 0 to 31 are the partitions'
+chains, partition s on chains 4s to 4s+3, and chains 32 to 35 hold the top's
+flops. Each level stitches its chains by location, and the order of the flops
+along a chain is read from the final netlists. No chain crosses between the
+levels and the core has one clock, which leaves no need for a lockup latch
+inside. Where the chip joins the core's chains to others on another branch of
+its tree, it must add the lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - ``scan_out`` returns
+     - Run
+   * - 4s, 4s+2 and 4s+3, s = 0 to 7
+     - 1,524 each
+     - the bits shifted in
+     - R04, R07
+   * - 4s+1
+     - 1,525 each
+     - their complement
+     - R04, R07
+   * - 32 to 35
+     - 1,334 each
+     - the bits shifted in
+     - R07
+   * - all 36
+     - 54,112 (48,776 in the partitions, 5,336 in the top)
+     -
+     - R07
+
+The lengths are those that the scan shift simulation traced in the routed
+netlists, the partition's in run R04 (S6) and the whole core's in run R07. Both
+flushed all chains with no wrong bit. A full load takes 1,525 shift cycles,
+15.25 us at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``scan_en``
+     - Held constant
+   * - func
+     - 941 ps
+     - 0
+     - flops take D, clock gates follow their enables
+   * - shift
+     - 10 ns
+     - 1
+     - flops take SI, all clock gates open
+
+``scan_en`` is a constant in both timed modes, so its change between shift and
+capture is not timed, and the delay of its tree has not been reported. Change
+it with ``clk`` stopped or with time to spare before the next edge. Shift is
+clean in flat timing (see Flat timing).
+
+Power
+-----
+
+Power enters at flip-chip bumps over the core, VDD and VSS each on a 50 um
+pitch, the two arrays offset by 25 um in x and y. Each bump has a 16 um pad and
+feeds the M9 straps of its rail under the pad, at three points along each
+strap. Sign-off places ideal supplies at those points, and the IR figures
+below hold only with bumps there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres, um from the core's south-west corner
+     - Bumps
+   * - VDD
+     - x = 25 + 50i (i = 0 to 5), y = 25 + 50j (j = 0 to 6)
+     - 42
+   * - VSS
+     - x = 50 + 50i (i = 0 to 4), y = 50 + 50j (j = 0 to 5)
+     - 30
+
+The bump points are fixed to the core. A regular 50 um bump array and the
+8.64 um placement grid coincide only at multiples of 5.4 mm. In practice the
+bump map must follow each copy. Where it cannot, the top's IR drop must be run
+again with the chip's bump positions.
+
+The M8 and M9 straps are 1.6 um wide and 1.2 um apart, a VDD and VSS pair at
+a 10.8 um pitch. The stacks from M6 to M9 take one column of cuts at 0.34 um
+under each M9 strap, and drop to the partitions' M6 supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Core, workload, typical corner (0.7 V)
+     - 159.2 mW
+     - R08
+   * - One partition
+     - 19.48 mW
+     - R06
+   * - The two SRAMs of one partition, an estimate
+     - 11.0 mW
+     - R06
+   * - The top's logic alone (159.2 mW less 8 x 19.48 mW)
+     - 3.3 mW
+     - R08, R06
+   * - Current per rail (159.2 mW at 0.7 V)
+     - 227 mA
+     - R08
+   * - Mean current per VDD bump, 42 bumps
+     - 5.4 mA
+     - R08
+   * - Mean current per VSS bump, 30 bumps
+     - 7.6 mA
+     - R08
+   * - Sixteen cores
+     - 2.55 W, 3.64 A per rail
+     - R08
+
+Power comes from the activity of the testbench's sustained workload run,
+without glitch power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static IR drop
+     - Value
+     - Limit
+     - Run
+   * - Partition, worst rail
+     - 0.31%
+     - 0.75%
+     - R06
+   * - Top, worst rail
+     - 1.52%
+     - 2.25%
+     - R08
+   * - Both levels, VDD
+     - 1.72%
+     - 3%
+     - target check on R05.5 and R06
+   * - Both levels, VSS
+     - 1.82%
+     - 3%
+     - target check on R05.5 and R06
+   * - Left of the 3%, VDD
+     - 1.28% (9.0 mV)
+     -
+     - from the row above
+   * - Left of the 3%, VSS
+     - 1.18% (8.3 mV)
+     -
+     - from the row above
+
+The drops are relative to 0.7 V, at the typical corner with the workload's
+power. The two levels' drops add, and the target check sums them rail by rail.
+The analysis takes the bump points as ideal, and the package, the bumps and any
+redistribution layer are not in it. If the chip holds the same 3% from its
+supply to the cells, the last two rows are what it has for those.
+
+Flat timing
+-----------
+
+Flat timing reads both levels' final netlists, the top's parasitics, and the
+partition's parasitics into each of the eight copies, R0 and MX alike, with the
+top's constraints of each mode. It ran in func and in shift at SS and at FF,
+with setup and hold at both corners, slew, capacitance and fanout, and the skew
+between registers on the two sides of each partition port (limit 30 ps). No
+slew, capacitance or fanout violation was found. The levels signed off alone
+are in the last two rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing
+     - Setup WNS
+     - Hold WNS
+     - Boundary skew
+     - Run
+   * - flat, func, SS
+     - +22.2 ps
+     - +24.6 ps
+     - 23.2 ps
+     - R05.5
+   * - flat, func, FF
+     - +235.6 ps
+     - +8.0 ps
+     - 26.6 ps
+     - R05.5
+   * - flat, shift, SS
+     - +5,588.6 ps
+     - +24.6 ps
+     - 23.2 ps
+     - R05.5
+   * - flat, shift, FF
+     - +5,764.6 ps
+     - +8.0 ps
+     - 26.6 ps
+     - R05.5
+   * - top, with the partition's views
+     - +49.4 ps
+     - +9.9 ps
+     -
+     - R08
+   * - partition
+     - +29.5 ps
+     - +8.0 ps
+     -
+     - R06
+
+Flat timing does not cover the following:
+
+- the typical corner, and any voltage or temperature other than those of the
+  kit's SS and FF libraries
+- variation beyond the flat derates (5% on cells and nets, 10% on the SRAMs),
+  with no depth- or distance-based derates
+- crosstalk, either as delay or as noise, at either level
+- coupling between the top's wires and the partition wiring beneath them,
+  since each level was extracted alone with one set of rules for both corners
+- the effect of IR drop on delay
+- the chip's clock tree and its skew to the core, since timing starts at the
+  ``clk`` pin
+- neighbouring cores, the chip's wiring around the core, and the supply noise
+  of sixteen cores switching together
+- the change of ``scan_en`` between shift and capture
+
+Estimates
+---------
+
+The kit's ``fakeram_256x64`` has a typical-corner Liberty only. Sign-off and
+flat timing derate it by 10% at SS and FF, and its power comes from the same
+view. These figures rest on it and are estimates:
+
+- any slack above on a path into or out of an SRAM
+- the SRAM power, 11.0 mW a partition and about 88 mW of the core's 159.2 mW
+  (runs R06 and R08)
+- the current per rail and per bump, and both levels' IR drop, which follow
+  from that power
+
+Weak points
+-----------
+
+- The partition's functional budget for the scan ports (700 ps) rests on the
+  routed top's measured scan nets, about 0.5 ps per um (run R06). A top
+  rebuilt with slower scan nets needs the budget checked again.
+- The skew between registers across the partition ports is 26.6 ps at FF
+  against the 30 ps limit (run R05.5).
+- The top carries about 5,700 hold buffers, mostly on scan paths (run R05).
+- The top's testbench catches 26 of 30 mutants, exactly the bar. The survivors
+  are judged unobservable at the ports, one of them by reading rather than by a
+  run (run R09).
+- SRAM timing and power are estimates (see Estimates).
