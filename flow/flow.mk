@@ -139,3 +139,6 @@ picture-core: place-core
 
 # the top level past placement
 -include flow/xf_core/core.mk
+
+# hand-off views for chip integration
+include flow/handoff.mk

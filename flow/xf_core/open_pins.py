@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Opens the partition abstract's obstructions over its signal pins, for the top's router."""
+"""Opens an abstract's obstructions over its signal pins, for the router of the level above."""
 
-# The abstract closes every occupied layer over the whole partition, its edge pins included,
+# The abstract closes every occupied layer over the whole block, its edge pins included,
 # so the router finds no way onto them (DRT-0073). Each signal pin gets a window in the
-# obstruction of its layer, from the outer edge of the obstruction to a margin past the
+# obstruction of its layer, from the nearest edge of the obstruction to a margin past the
 # pin's inner end and a margin either side. A margin of 72 nm (one and a half M5 tracks) is
-# the least at which every pin had an access point; 64 nm left all 1,352 without one.
+# the least at which every pin of the partition had an access point; 64 nm left all 1,352
+# without one. The top's pins sit on its west and east edges, on M4 and M6.
 
 import argparse
 import re
@@ -76,7 +77,12 @@ def main():
             if pin_layer != layer or not (box[0] <= px0 and px1 <= box[2] and box[1] <= py0 and py1 <= box[3]):
                 continue
             gap = args.margin
-            if py0 - box[1] < box[3] - py1:
+            if min(px0 - box[0], box[2] - px1) < min(py0 - box[1], box[3] - py1):
+                if px0 - box[0] < box[2] - px1:
+                    holes.append((box[0], py0 - gap, px1 + gap, py1 + gap))
+                else:
+                    holes.append((px0 - gap, py0 - gap, box[2], py1 + gap))
+            elif py0 - box[1] < box[3] - py1:
                 holes.append((px0 - gap, box[1], px1 + gap, py1 + gap))
             else:
                 holes.append((px0 - gap, py0 - gap, px1 + gap, box[3]))
