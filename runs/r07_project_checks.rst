@@ -81,3 +81,34 @@ Flat timing (``scripts/flat_timing.tcl``)
 Case check (``make check-cases``)
   Clean on the committed cases. With one word of ``workload/info.hex`` changed
   in a scratch clone, the diff shows it and make stops with exit 2.
+
+Pin plan generator (``make pin-plan``)
+  Writes ``doc/pin_plan.rst`` from the layouts of ``make signoff`` at 6e98437.
+  With the lower row turned R180 in a copy of the top's DEF it writes
+  nothing and stops with exit 1::
+
+      pin plan not written: u_station4 (S) does not keep its pins on one edge at the master's offsets
+
+Port budget table (``make budget-table``)
+  Fails on the layouts of ``make signoff`` at 6e98437, with 25 shares over
+  their limits (``runs/flat/budgets.rst``), although flat timing itself is
+  clean. The top's share of the central inputs is 421 to 504 ps against 330
+  in every copy (``reg_wdata[22]`` of station 7 is the worst), of the readout
+  requests 500 ps against 450 at stations 0 and 4, and of the readout data
+  310 to 360 ps against 300 at stations 1, 2, 5 and 6. The partition's share
+  of the functional scan ports is 214 to 229 ps against 211, because the top
+  delivers a slower edge and a heavier load at those pins than the BUFx4
+  driver and 4 fF that the partition is signed off with.
+  With the samples and readout request budget tightened from 450 to 150 ps in
+  a copy of the partition's sign-off configuration, the samples rows and the
+  other readout request rows fail too (39 shares)::
+
+      over budget: samples u_station1 setup top: 266 ps at smp_data[0] against 150
+
+  With a folder that holds no sessions it cannot run and fails::
+
+      budget table FAIL: no flat timing session at .../func_slow/shares.tsv
+
+  With the functional budgets moved in a copy (330 to 600, 450 to 550, 300 to
+  400, and the scan ports' 700 to 680 ps, which gives the partition 20 ps
+  more) it passes with exit 0.

@@ -99,3 +99,23 @@ $(addprefix flat-,$(FLAT_SESSIONS)): flat-%: final-core
 signoff-core:
 	signoff run signoff/xf_core.toml --out $(SO)/xf_core -j $(SIGNOFF_JOBS) > $(SO)/xf_core.log 2>&1
 	tail -1 $(SO)/xf_core.log
+
+# Each copy's and the top's share of every partition port budget, from flat timing of the
+# routed layouts as they stand (runs/flat/budgets.rst)
+SHARES ?= $(FLAT)/shares
+BUDGET_TABLE ?= runs/flat/budgets.rst
+
+.PHONY: budget-table $(addprefix shares-,$(FLAT_SESSIONS))
+
+budget-table: $(addprefix shares-,$(FLAT_SESSIONS))
+	python3 scripts/budget_table.py --shares $(SHARES) --out $(BUDGET_TABLE)
+
+$(addprefix shares-,$(FLAT_SESSIONS)): shares-%:
+	mkdir -p $(SHARES)/$*
+	env FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_OUT=$(SHARES)/$* \
+	  FLAT_SDC=constraints/xf_core.$(word 1,$(subst _, ,$*)).sdc \
+	  FLAT_LIBS="$(call FLAT_CELLS,$(if $(filter slow,$(word 2,$(subst _, ,$*))),SS,FF))" \
+	  FLAT_STATION_NETLIST=$(STATION_VIEWS)/xf_station.v FLAT_STATION_SPEF=$(STATION_VIEWS)/xf_station.spef \
+	  FLAT_CORE_NETLIST=$(CORE_RESULTS)/6_final.v FLAT_CORE_SPEF=$(CORE_RESULTS)/6_final.spef \
+	  $(PNR_EXE) -exit -no_init -threads $(CORE_THREADS) scripts/port_shares.tcl > $(SHARES)/$*.log 2>&1
+	tail -1 $(SHARES)/$*.log
