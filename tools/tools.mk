@@ -23,3 +23,6 @@ TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) 
 
 # four-state simulation of the whole core, for the reset check
 SIM_FOUR_STATE = $(SIM) sim --threads 4
+
+# the same on synthesized netlists: the kit's cell models without their timing checks
+SIM_FOUR_STATE_NETLIST = $(SIM_FOUR_STATE) -nospecify
