@@ -9,7 +9,7 @@ CASES := workload lags reconfig packets earliest short modelstep marks overrun r
 SIGNOFF_JOBS ?= 4
 SO := build/so
 
-.PHONY: help cases check-cases model-test bench bench-starts reset-xcheck unit \
+.PHONY: help cases check-cases model-test bench bench-starts reset-xcheck reset-xcheck-rtl reset-xcheck-netlist unit \
         function-station function-core function ci signoff
 
 help:
@@ -40,9 +40,22 @@ bench:
 bench-starts:
 	for start in random:1 random:2 random:3 ones; do BENCH_START=$$start tests/bench/run.sh $(CASES) || exit 1; done
 
-# four-state run from unknown state: no control output unknown after reset
+# Four-state runs from unknown state, on the RTL and on both levels' synthesized
+# netlists: no control output unknown after reset. The netlist run fails without
+# its netlists, and reset-xcheck runs it even when the RTL run has failed.
+XCHECK_CORE_NETLIST    ?= build/flow/xf_core/synth/xf_core.v
+XCHECK_STATION_NETLIST ?= build/flow/xf_station/synth/xf_station.v
+XCHECK = SIM_FOUR_STATE="$(SIM_FOUR_STATE)" SIM_FOUR_STATE_NETLIST="$(SIM_FOUR_STATE_NETLIST)" \
+         CORE_NETLIST=$(XCHECK_CORE_NETLIST) STATION_NETLIST=$(XCHECK_STATION_NETLIST) scripts/reset_xcheck.sh
+
 reset-xcheck:
-	SIM_FOUR_STATE="$(SIM_FOUR_STATE)" scripts/reset_xcheck.sh
+	$(XCHECK) rtl; rtl=$$?; $(XCHECK) netlist && exit $$rtl
+
+reset-xcheck-rtl:
+	$(XCHECK) rtl
+
+reset-xcheck-netlist:
+	$(XCHECK) netlist
 
 unit:
 	tests/unit/front/run.sh

@@ -61,39 +61,73 @@ module reset_xcheck_tb;
   int result_beats;
   int checked_cycles;
 
-  // Spine-to-partition controls, seen at the partition ports
+  // Spine-to-partition controls, read at the ports of every partition copy.
+  // The ports carry the same names in the RTL and in the synthesized netlists,
+  // where the spine's own nets are renamed and buffered apart for each copy.
+  typedef struct packed {
+    logic       rst_n;
+    logic       frm_strobe;
+    logic       frm_swap;
+    logic       reg_wen;
+    logic [7:0] reg_addr;
+    logic       rd_en;
+    logic [7:0] rd_addr;
+    logic       rd_valid;
+  } partition_ports_t;
+
+  partition_ports_t partition [8];
+
+`define PARTITION_PORTS(index) \
+  assign partition[index] = {dut.u_station``index.rst_n, dut.u_station``index.frm_strobe, \
+                             dut.u_station``index.frm_swap, dut.u_station``index.reg_wen, \
+                             dut.u_station``index.reg_addr, dut.u_station``index.rd_en, \
+                             dut.u_station``index.rd_addr, dut.u_station``index.rd_valid};
+
+  `PARTITION_PORTS(0)
+  `PARTITION_PORTS(1)
+  `PARTITION_PORTS(2)
+  `PARTITION_PORTS(3)
+  `PARTITION_PORTS(4)
+  `PARTITION_PORTS(5)
+  `PARTITION_PORTS(6)
+  `PARTITION_PORTS(7)
+
+`undef PARTITION_PORTS
+
   function automatic bit partition_unknown(output string name);
-    if ($isunknown(dut.rst_station_n)) begin
-      name = "rst_n of the partitions";
-      return 1'b1;
-    end
-    if ($isunknown(dut.frm_strobe)) begin
-      name = "frm_strobe";
-      return 1'b1;
-    end
-    if ($isunknown(dut.frm_swap)) begin
-      name = "frm_swap";
-      return 1'b1;
-    end
-    if ($isunknown(dut.reg_wen)) begin
-      name = "reg_wen";
-      return 1'b1;
-    end
-    if (dut.reg_wen && $isunknown(dut.reg_addr)) begin
-      name = "reg_addr with reg_wen";
-      return 1'b1;
-    end
-    if ($isunknown(dut.rd_en)) begin
-      name = "rd_en";
-      return 1'b1;
-    end
-    if (|dut.rd_en && $isunknown(dut.rd_addr)) begin
-      name = "rd_addr with rd_en";
-      return 1'b1;
-    end
-    if ($isunknown(dut.rd_valid)) begin
-      name = "rd_valid";
-      return 1'b1;
+    foreach (partition[index]) begin
+      if ($isunknown(partition[index].rst_n)) begin
+        name = $sformatf("rst_n of u_station%0d", index);
+        return 1'b1;
+      end
+      if ($isunknown(partition[index].frm_strobe)) begin
+        name = $sformatf("frm_strobe of u_station%0d", index);
+        return 1'b1;
+      end
+      if ($isunknown(partition[index].frm_swap)) begin
+        name = $sformatf("frm_swap of u_station%0d", index);
+        return 1'b1;
+      end
+      if ($isunknown(partition[index].reg_wen)) begin
+        name = $sformatf("reg_wen of u_station%0d", index);
+        return 1'b1;
+      end
+      if (partition[index].reg_wen && $isunknown(partition[index].reg_addr)) begin
+        name = $sformatf("reg_addr with reg_wen of u_station%0d", index);
+        return 1'b1;
+      end
+      if ($isunknown(partition[index].rd_en)) begin
+        name = $sformatf("rd_en of u_station%0d", index);
+        return 1'b1;
+      end
+      if (partition[index].rd_en && $isunknown(partition[index].rd_addr)) begin
+        name = $sformatf("rd_addr with rd_en of u_station%0d", index);
+        return 1'b1;
+      end
+      if ($isunknown(partition[index].rd_valid)) begin
+        name = $sformatf("rd_valid of u_station%0d", index);
+        return 1'b1;
+      end
     end
     return 1'b0;
   endfunction
