@@ -16,6 +16,9 @@ PNR_EXE := $(shell command -v $(PNR))
 # buffer tree of the scan enable, a hook of the partition's placement
 export SCAN_ENABLE_TCL := $(abspath $(TOOLS_DIR)/scan_enable.tcl)
 
+# hold repair of both levels' hooks, without the padding of ends that meet the margin
+export HOLD_REPAIR_TCL := $(abspath $(TOOLS_DIR)/hold_repair.tcl)
+
 # equivalence of a netlist with its RTL: writes the job and runs it
 EQUIV_RUN = python3 $(TOOLS_DIR)/equiv.py
 
