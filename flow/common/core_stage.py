@@ -13,9 +13,10 @@ LEVEL = "xf_core"
 # step, the results that it reads, our files that it reads, and its own result
 STEPS = [
     ("4_1_cts", ["3_place.odb", "3_place.sdc"],
-     ["xf_core/post_cts.tcl", "xf_core/station_clocks.tcl", "../constraints/xf_core.func.sdc"], "4_1_cts.odb"),
+     ["xf_core/post_cts.tcl", "xf_core/station_clocks.tcl", "common/scan.tcl", "../tools/hold_repair.tcl",
+      "../constraints/xf_core.func.sdc"], "4_1_cts.odb"),
     ("4_cts", ["4_1_cts.odb"], [], "4_cts.odb"),
-    ("5_1_grt", ["4_cts.odb", "4_cts.sdc"], [], "5_1_grt.odb"),
+    ("5_1_grt", ["4_cts.odb", "4_cts.sdc"], ["xf_core/pre_global_route.tcl", "../tools/hold_repair.tcl"], "5_1_grt.odb"),
     ("5_2_route", ["5_1_grt.odb"], [], "5_2_route.odb"),
     ("5_3_fillcell", ["5_2_route.odb"], [], "5_3_fillcell.odb"),
     ("5_route", ["5_3_fillcell.odb"], [], "5_route.odb"),

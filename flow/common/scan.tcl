@@ -185,3 +185,146 @@ proc scan_stitch {chains report} {
   close $file
   utl::info FLW 915 "scan stitch: $total flops in $count chains, [sweep_dangling] dangling cells removed"
 }
+
+# The net one level up the clock tree from a leaf net: the input of the buffer or clock
+# gate that drives it.
+proc clock_parent {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set inst [$driver getInst]
+  foreach pin {A CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { return [[$iterm getNet] getName] }
+  }
+  return ""
+}
+
+proc median_rank {ranks} {
+  set sorted [lsort -real $ranks]
+  lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+# Once the tree is built, each chain is taken again in the order of its clock leaves, so that
+# neighbours on a chain share their clock path down to the leaf buffer. Chains keep their
+# flops, ends and lengths. A link between two leaves costs the derate on the part of the tree
+# that they don't share, and with the placement's order almost every link crossed between
+# clock-gated branches. Leaves follow each other by where their flops stood in the
+# placement's order, grouped under their parent net, so the chain stays local.
+proc scan_reorder {placed report} {
+  set block [ord::get_db_block]
+  set chains {}
+  set source [open $placed]
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {^chain (\d+) (\S+) (\S+) (\d+)} $line -> index in out length]} {
+      lappend chains [list $index $in $out]
+      set members($index) {}
+    } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+      lappend members($index) $name
+    }
+  }
+  close $source
+
+  set file [open $report w]
+  set moved 0
+  set links 0
+  set shared 0
+  foreach chain $chains {
+    lassign $chain index in out
+    set flops {}
+    foreach name $members($index) {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { utl::error FLW 916 "scan chain $index: no flop $name" }
+      lappend flops $inst
+    }
+    set first [lindex $flops 0]
+    set last [lindex $flops end]
+    set inner [lrange $flops 1 end-1]
+
+    # ranks of the leaves and of their parents, from the placement's order
+    array unset leaf_ranks
+    array unset parent_ranks
+    array unset leaf_of
+    array unset parent_of
+    set position 0
+    foreach flop $inner {
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+      if {![info exists parent_of($leaf)]} {
+        set parent_of($leaf) [clock_parent [[$flop findITerm CLK] getNet]]
+      }
+      set leaf_of($flop) $leaf
+      lappend leaf_ranks($leaf) $position
+      lappend parent_ranks($parent_of($leaf)) $position
+      incr position
+    }
+    set keyed {}
+    set position 0
+    foreach flop $inner {
+      set leaf $leaf_of($flop)
+      lappend keyed [list $flop [median_rank $parent_ranks($parent_of($leaf))] $parent_of($leaf) \
+                       [median_rank $leaf_ranks($leaf)] $leaf $position]
+      incr position
+    }
+    # Tcl's sort is stable, so the keys go from the least to the most significant.
+    foreach {kind key} {-integer 5 -dictionary 4 -real 3 -dictionary 2 -real 1} {
+      set keyed [lsort $kind -index $key $keyed]
+    }
+    set order [concat [list $first] [lmap entry $keyed { lindex $entry 0 }] [list $last]]
+
+    for {set position 1} {$position < [llength $order]} {incr position} {
+      set previous [lindex $order [expr {$position - 1}]]
+      set flop [lindex $order $position]
+      set si [$flop findITerm SI]
+      set net [output_net $previous QN]
+      if {[$si getNet] ne $net} {
+        $si disconnect
+        $si connect $net
+        incr moved
+      }
+      incr links
+      if {[[$flop findITerm CLK] getNet] eq [[$previous findITerm CLK] getNet]} { incr shared }
+    }
+
+    puts $file "chain $index $in $out [llength $order]"
+    foreach flop $order { puts $file "  [$flop getName]" }
+  }
+  close $file
+  utl::info FLW 917 "scan reorder: $moved of $links links moved, $shared links within one clock leaf, [sweep_dangling] dangling cells removed"
+}
+
+# Cells of the scan_en buffer tree, from the port down to the flops' SE pins
+proc scan_enable_tree {} {
+  set cells {}
+  set nets [list [scan_enable_net]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      lappend cells $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return $cells
+}
+
+# The constraints hold scan_en constant, so setup repair sees no timing on its tree and
+# sized one of its inverters down to INVxp33, which then drove twelve SE pins at 400 ps.
+# Every cell of the tree is kept at x2 or more and left alone by later repairs.
+proc scan_enable_floor {} {
+  set db [ord::get_db]
+  set resized 0
+  set cells [scan_enable_tree]
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)x(p\d+|1p\d+|1)(_ASAP7_75t_\w)$} $master -> kind size flavour]} {
+      $inst swapMaster [$db findMaster ${kind}x2$flavour]
+      incr resized
+    }
+    $inst setDoNotTouch 1
+  }
+  utl::info FLW 918 "scan_en tree: [llength $cells] cells, $resized sized up to x2, all kept from later repairs"
+}

@@ -41,7 +41,7 @@ export HOLD_SLACK_MARGIN      = 8
 export SETUP_SLACK_MARGIN     = 0
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/common/tree_constraints.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/xf_station/pre_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/xf_station/pre_route.tcl
 
 # Fillers only: decap cells laid after routing can break spacing to the wires.

@@ -40,6 +40,21 @@ foreach pin $::sram_clock_pins {
 
 source $::env(FLOW_ROOT)/common/tree_constraints.tcl
 estimate_parasitics -placement
+
+# scan_en is constant in both modes, so later repairs pass its buffer tree by, and the
+# routed wires left 12 of its loads at 400 ps against the 320 ps limit. The tree is
+# repaired here with the case analysis lifted and a margin for the routing.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 30 -cap_margin 20
+source $::env(FLOW_ROOT)/common/scan.tcl
+scan_enable_floor
+set_case_analysis 0 [get_ports scan_en]
+
+# chains in the order of the clock leaves, before hold repair
+scan_reorder $::env(REPORTS_DIR)/scan_chains.txt $::env(REPORTS_DIR)/scan_chains_cts.txt
+estimate_parasitics -placement
+source $::env(HOLD_REPAIR_TCL)
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -5,6 +5,7 @@
 # functional setup. Hold counts in both modes, while in functional mode scan_en is low and
 # the scan inputs and outputs carry nothing.
 source $::env(FLOW_ROOT)/common/tree_constraints.tcl
+source $::env(HOLD_REPAIR_TCL)
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -hold -allow_setup_violations -hold_margin 3 -verbose

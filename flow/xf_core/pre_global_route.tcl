@@ -1,0 +1,2 @@
+# Hold repair of the global-route step, without padding
+source $::env(HOLD_REPAIR_TCL)
