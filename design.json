@@ -58,7 +58,8 @@
       "+test=overrun",
       "+test=reset",
       "+test=phase0",
-      "+test=clamp"
+      "+test=clamp",
+      "+test=drainwait"
     ]
   },
   "spec": "doc/plan.rst",

@@ -752,6 +752,72 @@ def run_clamp():
     return case, check
 
 
+def run_drainwait():
+    case = Case("drainwait", 36048, 113)
+    rng = case.rng
+    arrival = [int(v) for v in rng.integers(0, 40, STATIONS)]
+    case.lanes = station_lanes(rng, case.cycles, arrival, noise=0.7)
+    S = case.S
+    delays = [1500 + 250 * s for s in range(STATIONS)]
+    case.send_models(model_states(rng, delays), 2, 40)
+    groups = [[(2, (s + 1) % 8), (1, s), (2, (s + 5) % 8)] for s in range(STATIONS)]
+    chains = chains_from_groups(rng, groups)
+    number = 900
+    case.send_config(1, 2, number, chains, 100)
+    case.send_config(1, 4, number + 1, chains, S(2) + 2000)
+    case.send_config(0, 4, number + 2, chains, S(5) + 500)
+
+    # The first readout runs while the second integration dumps. Each of its
+    # packets leaves in a burst of exactly 1 + LAGS ready cycles, and the next
+    # fetch follows the burst at a fixed distance, so the bursts place the
+    # fetches. Chains 1 and 3 of every station are fetched into the middle of a
+    # drain, one fetch a drain, the two of a station one cycle apart, so that one
+    # waits an odd and one an even number of cycles.
+    boundary = S(4)
+    interval = xm.PKG["DUMP_CYCLES"]
+    beats = 1 + LAGS
+    targets = [CHAINS * s + c for s in range(STATIONS) for c in (1, 3)]
+
+    # drain at the partition, counted from the interval start at the lane ports
+    drain_start = 4 + 9
+    drain_end = drain_start + 10 * LAGS + 3
+    aim = (drain_start + drain_end) // 2
+
+    # The distance from a burst to its fetch at the partition is not specified.
+    # We take 1 + LAGS + 2 cycles, as in the RTL, since an error of up to half a
+    # drain still lands the fetch in it. A packet is whole about 6 + LAGS + 8
+    # cycles after its fetch, and we allow 16 more.
+    lead = beats + 2
+    packet_time = 6 + LAGS + 24
+
+    release = []
+    window = 0
+    for packet in range(ALL_CHAINS):
+        start = release[-1] + lead + packet_time if release else boundary + xm.FIRST_HEADER
+        if packet in targets:
+            start = max(start, boundary + window * interval + drain_end + packet_time)
+        if packet + 1 in targets:
+            offset = aim + targets.index(packet + 1) % 2 - lead
+            window += 1
+            while boundary + window * interval + offset < start:
+                window += 1
+            start = boundary + window * interval + offset
+        release.append(start)
+    case.ready[boundary:release[-1]] = 0
+    for start in release:
+        case.ready[start:start + beats] = 1
+
+    def check(outcome):
+        found = integrations(outcome)
+        expect([(i.number, i.start) for i in found] == [(number, S(2)), (number + 1, S(4))], "two integrations")
+        statuses = [status_fields(w) for w in status_packets(outcome)]
+        expect([s["dropped"] for s in statuses] == [0, 0], f"dropped packets {statuses}")
+        expect(len(outcome.packets) == 2 * (ALL_CHAINS + 1), "two whole readouts")
+        print(f"  drainwait: {len(targets)} fetches in drains up to interval {window}, "
+              f"last burst at S(4)+{release[-1] - boundary}")
+    return case, check
+
+
 RUNS = {
     "workload": run_workload,
     "lags": run_lags,
@@ -765,6 +831,7 @@ RUNS = {
     "reset": run_reset,
     "phase0": run_phase0,
     "clamp": run_clamp,
+    "drainwait": run_drainwait,
 }
 
 
