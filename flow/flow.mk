@@ -86,12 +86,15 @@ final-station: place-station
 scan-shift-station: final-station
 	python3 scripts/scan_shift.py --netlist $(STATION_RESULTS)/6_final.v --out $(STATION)/scan_shift --jobs $(STATION_THREADS)
 
+# The scan ports keep their real timing in the budget view: their budget was derived from
+# the routed top's scan nets, which repair cannot shorten, and the top's setup repair
+# otherwise spent itself on them and left the spine's own paths short.
 views-station: final-station
 	$(STAGE) script xf_station --build $(FLOW_BUILD) flow/common/views.tcl --corner WC --threads $(STATION_THREADS)
 	$(STAGE) script xf_station --build $(FLOW_BUILD) flow/common/views.tcl --corner TC --threads $(STATION_THREADS)
 	$(STAGE) script xf_station --build $(FLOW_BUILD) flow/common/views.tcl --corner BC --threads $(STATION_THREADS)
 	python3 flow/common/budget_view.py $(STATION_VIEWS)/xf_station_slow.lib $(STATION_VIEWS)/xf_station_budget.lib \
-	  --budgets signoff/xf_station.toml --limits signoff/xf_station.limits.toml
+	  --budgets signoff/xf_station.toml --limits signoff/xf_station.limits.toml --keep 'scan_*'
 
 place-core: views-station outline-core
 	$(STAGE) layout xf_core 3_place.sdc --build $(FLOW_BUILD) --threads $(CORE_THREADS)

@@ -58,6 +58,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--budgets", required=True, help="the partition's sign-off configuration")
     parser.add_argument("--limits", required=True, help="its locked limits, for the period and uncertainty")
+    parser.add_argument("--keep", nargs="*", default=[], help="ports that keep their real timing")
     args = parser.parse_args()
 
     clock = [entry for entry in tomllib.loads(Path(args.limits).read_text())["timing"]["clock"]
@@ -77,6 +78,8 @@ def main():
         key = "input_ns" if direction == "input" else "output_ns"
         budget = next((value for names, entry_key, value in entries
                        if entry_key == key and any(fnmatch.fnmatchcase(name, pattern) for pattern in names)), None)
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.keep):
+            budget = None
         if budget is not None and name != "clk":
             least = window - budget
             pieces, cursor = [], 0

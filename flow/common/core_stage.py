@@ -17,7 +17,7 @@ STEPS = [
       "../constraints/xf_core.func.sdc"], "4_1_cts.odb"),
     ("4_cts", ["4_1_cts.odb"], [], "4_cts.odb"),
     ("5_1_grt", ["4_cts.odb", "4_cts.sdc"], ["xf_core/pre_global_route.tcl", "../tools/hold_repair.tcl"], "5_1_grt.odb"),
-    ("5_2_route", ["5_1_grt.odb"], [], "5_2_route.odb"),
+    ("5_2_route", ["5_1_grt.odb"], ["xf_core/post_route.tcl", "xf_core/station_clocks.tcl", "../tools/hold_repair.tcl"], "5_2_route.odb"),
     ("5_3_fillcell", ["5_2_route.odb"], [], "5_3_fillcell.odb"),
     ("5_route", ["5_3_fillcell.odb"], [], "5_route.odb"),
     ("5_route.sdc", ["5_1_grt.sdc"], [], "5_route.sdc"),
@@ -53,7 +53,7 @@ def main():
     shared = [FLOW / LEVEL / "route.mk", FLOW / LEVEL / "config.mk", FLOW / "common" / "asap7.mk",
               ROOT / "tools" / "core_route.mk", ROOT / "tools" / "core_timer.tcl",
               build / "outline.json", views / "xf_station.lef", views / "xf_station_slow.lib",
-              views / "xf_station_fast.lib", build / "station" / "insertion.txt"]
+              views / "xf_station_budget.lib", views / "xf_station_fast.lib", build / "station" / "insertion.txt"]
 
     names = [step for step, _, _, _ in STEPS]
     for step, reads, files, result in STEPS[: names.index(args.last) + 1]:

@@ -41,7 +41,7 @@ station-insertion:
 	mkdir -p $(CORE)/station
 	$(call insertion,SS)
 	$(call insertion,FF)
-	cat $(CORE)/station/insertion_SS.txt $(CORE)/station/insertion_FF.txt | tr '\n' ' ' > $(CORE)/station/insertion.new
+	echo "slow {$$(cat $(CORE)/station/insertion_SS.txt)} fast {$$(cat $(CORE)/station/insertion_FF.txt)}" > $(CORE)/station/insertion.new
 	cmp -s $(CORE)/station/insertion.new $(CORE)/station/insertion.txt || \
 	  mv $(CORE)/station/insertion.new $(CORE)/station/insertion.txt
 	rm -f $(CORE)/station/insertion.new

@@ -14,6 +14,7 @@ scan_enable_floor
 set_case_analysis 0 [get_ports scan_en]
 
 source $::env(FLOW_ROOT)/xf_core/station_clocks.tcl
+balance_after_tree
 
 # chains in the order of the clock leaves, before hold repair
 scan_reorder $::env(REPORTS_DIR)/scan_chains.txt $::env(REPORTS_DIR)/scan_chains_cts.txt
