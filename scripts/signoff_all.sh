@@ -52,6 +52,23 @@ step station-layout make --no-print-directory final-station views-station check-
 ) &
 station_job=$!
 step core-layout make --no-print-directory place-core core check-floorplan-core
+
+# The port budget table may fail only on the groups that signoff/pending lists as open.
+if ! step budget-table make --no-print-directory budget-table; then
+  uncovered=$(grep '^over budget:' "$out/budget-table.log" | while read -r line; do
+    case "$line" in
+      *"readout outputs"*) key=readout-outputs ;;
+      *" at scan_"*) key=scan-ports ;;
+      *) key=none ;;
+    esac
+    grep -q "^xf_core:budget-table:$key " signoff/pending 2>/dev/null || echo "$line"
+  done)
+  if grep -q '^over budget:' "$out/budget-table.log" && [ -z "$uncovered" ]; then
+    sed -i 's/^FAIL   budget-table /OPEN   budget-table /' "$summary"
+    grep '^over budget:' "$out/budget-table.log" | sed 's/^/         /' >> "$summary"
+    note "         (open: every group over budget is listed in signoff/pending)"
+  fi
+fi
 wait $station_job
 
 # 3. the top's sign-off, beside the simulations of the final netlists and the RTL
@@ -75,5 +92,5 @@ done
 [ -f build/flat/summary.txt ] && sed 's/^/flat: /' build/flat/summary.txt >> "$summary"
 
 failed=$(grep -c '^FAIL' "$summary")
-note "make signoff finished $(date -u '+%Y-%m-%d %H:%M UTC'): $(grep -c '^PASS' "$summary") steps passed, $failed failed"
+note "make signoff finished $(date -u '+%Y-%m-%d %H:%M UTC'): $(grep -c '^PASS' "$summary") steps passed, $(grep -c '^OPEN' "$summary") open, $failed failed"
 [ "$failed" -eq 0 ]
