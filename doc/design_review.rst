@@ -248,3 +248,86 @@ Implementation runs
      - The project's boundary check in flat timing: 23.2 ps at SS, 26.6 ps
        at FF (run R05.5).
 
+
+Closure and hand-off
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-23
+     - The two levels passed sign-off on layouts built at different commits,
+       and the flow changed after both, so no commit rebuilt what was signed
+       off.
+     - high
+     - ``make signoff`` builds both levels from a clean checkout and runs both
+       whole sign-offs, flat timing, both scan flushes, the random starts, the
+       reset runs and the targets, and fails on any of them.
+     - Run R13.
+   * - DR-24
+     - The partition outline was chosen again from each synthesis, so a change
+       of area moved the die and the top with it.
+     - medium
+     - The outline is fixed in the floorplan script (66.096 x 155.52 um, top
+       290.304 x 341.01 um) and held by the die-area goals; the target check
+       still holds the synthesized area to 56% of it.
+     - Goals and the outline target in run R13.
+   * - DR-25
+     - The top carried 5,439 hold buffers (14% of its cell area) and the
+       partition 2,489, most of them on scan links whose flops hung under
+       different clock gates (skew 31 to 36 ps at FF), and the rest pads that
+       the repair adds to ends that already met hold.
+     - medium
+     - Chains follow the clock leaves after the tree; hold repair keeps to
+       ends that miss the margin. Top 200, partition 632 (mostly the SRAMs'
+       50 ps input hold).
+     - Run R12.
+   * - DR-26
+     - The four-state reset run read the RTL only, where an ``if`` on an
+       unknown takes the else arm, so a lost reset of the frame strobe
+       passed it.
+     - medium
+     - The run also reads both levels' synthesized netlists; it fails on a
+       netlist with that one reset removed.
+     - Run R10 (``make reset-xcheck``).
+   * - DR-27
+     - The mutant survivor ``fetch_left`` in ``acc_bank`` was judged
+       unobservable by reading only; in fact a fetch that waits an odd number
+       of cycles returns 14 words and the packetizer then stalls.
+     - medium
+     - None in the design. A bench run (``test=drainwait``) fetches into a
+       drain so that every partition sees odd and even waits.
+     - Run R09.
+   * - DR-28
+     - The scan enable is constant in both modes, so setup repair sized one
+       of its inverters down to INVxp33, which left 12 SE pins of the
+       partition at 400 ps (limit 320) and 41 of the top's at 338 ps.
+     - medium
+     - After the tree the scan_en buffer tree is repaired with the case
+       analysis lifted, held at x2 or more and kept from later repairs.
+     - Sign-off electrical, run R13.
+   * - DR-29
+     - With the top's tree in RVT and the partitions' in LVT, the boundary
+       skew moved between the corners (26.4 ps at SS, 38.5 ps at FF), and
+       the tree's estimates ran 7% slow against extraction, by region.
+     - medium
+     - The top's tree is LVT; each partition clock pin is balanced again on
+       extracted wires after routing, with the partition's insertion taken
+       for the edge at its pin.
+     - Boundary check in flat timing, runs R12 and R13.
+   * - DR-30
+     - Laid out against the partition's real views, the top used up to 504 ps
+       of the 330 ps central-input budget, so a partition built to its own
+       budgets would fail in the chip.
+     - high
+     - The top is laid out against the budget view through routing. The
+       readout outputs (up to 336 ps of 300 in three copies) and the scan
+       ports' partition share (up to 222 ps of 211, and 47 ps against a
+       48 ps hold floor in one copy) are still over: open.
+     - Port budget table in flat timing (``make budget-table``), run R13.
