@@ -10,8 +10,7 @@ foreach lib $::env(VIEWS_LIBS) { read_liberty $lib }
 read_db $::env(VIEWS_ODB)
 read_spef $::env(VIEWS_SPEF)
 
-# The clock port's driving cell would go into every arc of the model, where it made the
-# partition's hold look 23 ps better at the top than flat timing did, so it is left out.
+# The clock port's driving cell would go into every arc of the model, so it is left out here.
 set source [open $::env(VIEWS_SDC)]
 set constraints [open $work/xf_core.views.sdc w]
 foreach line [split [read $source] "\n"] {
