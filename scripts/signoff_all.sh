@@ -61,7 +61,7 @@ if ! step budget-table make --no-print-directory budget-table; then
       *" at scan_"*) key=scan-ports ;;
       *) key=none ;;
     esac
-    grep -q "^xf_core:budget-table:$key " signoff/pending 2>/dev/null || echo "$line"
+    grep -q "^budget-table:$key " signoff/pending 2>/dev/null || echo "$line"
   done)
   if grep -q '^over budget:' "$out/budget-table.log" && [ -z "$uncovered" ]; then
     sed -i 's/^FAIL   budget-table /OPEN   budget-table /' "$summary"
