@@ -40,7 +40,7 @@ STATION_VIEWS   := $(STATION)/views
 
 .PHONY: synth-station synth-core outline-station outline-core place-station place-core final-station scan-shift-station \
         views-station ci-flow ci-checks-station check-floorplan-station check-floorplan-core equiv-station early \
-        picture-station picture-final-station picture-core
+        picture-station picture-final-station picture-core picture-final-core
 
 # synthesis
 define synthesize
@@ -135,6 +135,12 @@ picture-station: place-station
 picture-final-station: final-station
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(STATION_RESULTS)/6_final.def PICTURE_PNG=$(STATION)/xf_station_routed.png \
 	  openroad -no_init -no_splash -exit -threads $(STATION_THREADS) flow/common/picture.tcl > $(STATION)/picture_final.log 2>&1
+
+# the routed top as it stands, without running its steps
+picture-final-core:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEFS) $(CORE)/station/xf_station.lef" PICTURE_DEF=$(CORE_RESULTS)/6_final.def \
+	  PICTURE_PNG=$(CORE)/xf_core_routed.png openroad -no_init -no_splash -exit -threads $(CORE_THREADS) flow/common/picture.tcl \
+	  > $(CORE)/picture_final.log 2>&1
 
 picture-core: place-core
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEFS) $(STATION_VIEWS)/xf_station.lef" PICTURE_DEF=$(CORE_RESULTS)/3_place.def \
