@@ -48,7 +48,9 @@ set_output_delay {*}$spine -min -40 [get_ports {rd_data[*] rd_valid}]
 
 # Scan ports run straight to the top's west pins; the budget follows the
 # routed top, whose repeated scan nets reach the far partitions in 155 ps.
-set_input_delay {*}$spine -max 700 [get_ports {scan_en scan_in[*]}]
+# The scan outputs cross at least 100 ps of the top's wire before its pins,
+# so the top asks no hold time of them.
+set_input_delay {*}$spine -max 680 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$spine -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$spine -max 700 [get_ports {scan_out[*]}]
-set_output_delay {*}$spine -min -40 [get_ports {scan_out[*]}]
+set_output_delay {*}$spine -max 680 [get_ports {scan_out[*]}]
+set_output_delay {*}$spine -min 0 [get_ports {scan_out[*]}]

@@ -52,19 +52,29 @@ name = ["bc_out*", "rd_data*", "rd_valid"]
 modes = ["func"]
 output_ns = [-0.040, 0.300]
 
-# scan ports, straight to the top's west pins
+# scan ports, straight to the top's west pins through repeated wire, so the top needs no
+# hold time from the partition's scan outputs
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.700]
-output_ns = [-0.040, 0.700]
+input_ns = [0.0, 0.680]
+output_ns = [0.0, 0.680]
 
 # every port in scan shift: the top's 4 ns and the longest spine wire
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = ["bc_out*", "rd_data*", "rd_valid"]
+modes = ["shift"]
 output_ns = [-0.040, 4.4]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.4]
 
 # drivers and loads in every mode
 [[timing.port]]
