@@ -88,13 +88,16 @@ scan-shift-station: final-station
 
 # The scan ports keep their real timing in the budget view: their budget was derived from
 # the routed top's scan nets, which repair cannot shorten, and the top's setup repair
-# otherwise spent itself on them and left the spine's own paths short.
+# otherwise spent itself on them and left the spine's own paths short. The view takes the
+# partition's insertion at a 40 ps edge, the middle of what the top's drivers give.
 views-station: final-station
 	$(STAGE) script xf_station --build $(FLOW_BUILD) flow/common/views.tcl --corner WC --threads $(STATION_THREADS)
 	$(STAGE) script xf_station --build $(FLOW_BUILD) flow/common/views.tcl --corner TC --threads $(STATION_THREADS)
 	$(STAGE) script xf_station --build $(FLOW_BUILD) flow/common/views.tcl --corner BC --threads $(STATION_THREADS)
+	$(MAKE) --no-print-directory station-insertion
 	python3 flow/common/budget_view.py $(STATION_VIEWS)/xf_station_slow.lib $(STATION_VIEWS)/xf_station_budget.lib \
-	  --budgets signoff/xf_station.toml --limits signoff/xf_station.limits.toml --keep 'scan_*'
+	  --budgets signoff/xf_station.toml --limits signoff/xf_station.limits.toml --keep 'scan_*' \
+	  --insertion $(CORE)/station/insertion.txt
 
 place-core: views-station outline-core
 	$(STAGE) layout xf_core 3_place.sdc --build $(FLOW_BUILD) --threads $(CORE_THREADS)

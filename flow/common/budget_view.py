@@ -5,6 +5,11 @@
 # partition's port budget leaves it, so that the top is laid out to the budget and not to
 # the partition's real, much smaller, need. Early delays and hold stay as they are.
 # Sign-off times the top with the real views.
+#
+# The budgets count from the mean clock arrival at the partition's flops, and the view's
+# arcs from its clock pin, so the insertion between the two moves every raised value: an
+# input's setup by minus the insertion, an output's delay by plus it. Without that the
+# view held the top's inputs 190 ps tighter than the budget and its outputs 190 ps looser.
 
 import argparse
 import fnmatch
@@ -52,6 +57,19 @@ def budgets(config):
     return entries
 
 
+def insertion_at(table, edge):
+    """Insertion at SS for one edge, by linear interpolation in 'slow {edge value ...} fast {...}'."""
+    found = re.search(r"slow\s*\{([^}]*)\}", table)
+    if found is None:
+        raise SystemExit("no SS row in the insertion table")
+    numbers = [float(value) for value in found.group(1).split()]
+    points = list(zip(numbers[0::2], numbers[1::2]))
+    for (low, below), (high, above) in zip(points, points[1:]):
+        if edge <= high or (high, above) == points[-1]:
+            return below + (above - below) * (edge - low) / (high - low)
+    raise SystemExit("the insertion table needs two points")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("view", help="the slow view of the placed partition")
@@ -59,7 +77,12 @@ def main():
     parser.add_argument("--budgets", required=True, help="the partition's sign-off configuration")
     parser.add_argument("--limits", required=True, help="its locked limits, for the period and uncertainty")
     parser.add_argument("--keep", nargs="*", default=[], help="ports that keep their real timing")
+    parser.add_argument("--insertion", required=True,
+                        help="the partition's insertion table (make station-insertion), read at SS")
+    parser.add_argument("--edge", type=float, default=40.0,
+                        help="the edge at the clock pin, ps, at which the insertion is taken")
     args = parser.parse_args()
+    insertion = insertion_at(Path(args.insertion).read_text(), args.edge)
 
     clock = [entry for entry in tomllib.loads(Path(args.limits).read_text())["timing"]["clock"]
              if "func" in entry.get("modes", ["func"])][0]
@@ -81,7 +104,7 @@ def main():
         if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.keep):
             budget = None
         if budget is not None and name != "clk":
-            least = window - budget
+            least = window - budget + (insertion if direction == "output" else -insertion)
             pieces, cursor = [], 0
             for timing in re.finditer(r"timing\(\)\s*\{", body):
                 close = block(body, timing.start())
