@@ -25,7 +25,8 @@ GROUPS = [
     ("scan inputs", "func", "input", ["scan_*"]),
     ("scan outputs", "func", "output", ["scan_*"]),
     ("shift inputs", "shift", "input", ["*"]),
-    ("shift outputs", "shift", "output", ["*"]),
+    ("shift outputs", "shift", "output", ["bc_out*", "rd_data*", "rd_valid"]),
+    ("shift scan outputs", "shift", "output", ["scan_out*"]),
 ]
 
 
@@ -129,8 +130,32 @@ def matches(pin, patterns):
                for pattern in patterns)
 
 
+def read_wires(path):
+    """The partition's own wire behind each pin (pin_wires.tcl), max and min, ps."""
+    wires = {}
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t") != ["pin", "direction", "wire_max", "wire_min"]:
+        raise Failed(f"{path} is not a table of pin wires")
+    for line in lines[1:]:
+        pin, _, largest, smallest = line.split("\t")
+        wires[pin] = (float(largest), float(smallest))
+    if not wires:
+        raise Failed(f"{path} holds no pin")
+    return wires
+
+
+def at_pin(row, side, shift):
+    """A row's arrival and required times of one side moved by shift, ps."""
+    moved = dict(row)
+    for key in row:
+        if key.startswith((f"arrival_{side}_", f"required_{side}_")) and math.isfinite(row[key]):
+            moved[key] = row[key] + shift
+    return moved
+
+
 def measure(shares_folder, budgets):
     clocks, groups = pin_plan.timing_settings(budgets)
+    wires = {corner: read_wires(Path(shares_folder) / f"wires_{corner}.tsv") for corner in ("SS", "FF")}
     settings = pin_plan.tomllib.loads(Path(budgets).read_text())
     unread = {name for allowed in settings.get("allow", []) if allowed.get("what") == "unread_input"
               for name in allowed.get("names", [])}
@@ -173,6 +198,16 @@ def measure(shares_folder, budgets):
                 ignored.add(pin)
                 continue
             entry["pins"] += 1
+            # Flat timing gives the pin the times of the cell behind it, so the partition's own
+            # wire between the two is added back: an output's times are later at the pin than
+            # at its driver, an input's earlier than at its first cell.
+            timed = any(math.isfinite(source[key]) for source in (row, hold_row) for key in TIMES)
+            for corner in ("SS", "FF"):
+                if timed and pin not in wires[corner]:
+                    raise Failed(f"no partition wire for {pin} at {corner}")
+            sign = 1 if row["direction"] == "output" else -1
+            row = at_pin(row, "max", sign * wires["SS"].get(pin, (0.0, 0.0))[0])
+            hold_row = at_pin(hold_row, "min", sign * wires["FF"].get(pin, (0.0, 0.0))[1])
             found = {"setup": shares(row, period, uncertainty, budget).get("setup"),
                      "hold": shares(hold_row, period, uncertainty, budget).get("hold")}
             for check, source in (("setup", row), ("hold", hold_row)):
@@ -244,10 +279,14 @@ def write(shares_folder, budgets, output):
         "clock uncertainty stays with the partition. The two margins of a hop therefore add up",
         "to its flat slack less the clock reconvergence credit, which we give to neither side.",
         "",
-        "Note that the first cell behind an input pin sees the transition that the top really",
-        f"delivers, where the partition's own sign-off assumes a {driver} right at the pin, and",
-        f"the last cell before an output pin drives the top's real wire, where it assumes {load:g} fF.",
-        "A slow edge or a heavy load at a long top wire therefore shows in the partition's share.",
+        "Flat timing gives a partition pin the times of the cell behind it, so the partition's",
+        "own wire between that cell and the pin is taken from its routed netlist alone",
+        "(``scripts/pin_wires.tcl``, at SS for setup and FF for hold) and moved from the top's",
+        "share to the partition's. Note that the first cell behind an input pin sees the",
+        f"transition that the top really delivers, where the partition's own sign-off assumes a",
+        f"{driver} right at the pin, and the last cell before an output pin drives the top's real",
+        f"wire, where it assumes {load:g} fF. A slow edge or a heavy load at a long top wire",
+        "therefore shows in the partition's share.",
         "",
         "Each limit follows from the partition's budget of the group (max and min external",
         "delay, ps) with period T and uncertainty U of the mode:",

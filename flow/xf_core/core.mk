@@ -105,10 +105,18 @@ signoff-core:
 SHARES ?= $(FLAT)/shares
 BUDGET_TABLE ?= runs/flat/budgets.rst
 
-.PHONY: budget-table $(addprefix shares-,$(FLAT_SESSIONS))
+.PHONY: budget-table $(addprefix shares-,$(FLAT_SESSIONS)) wires-SS wires-FF
 
-budget-table: $(addprefix shares-,$(FLAT_SESSIONS))
+budget-table: $(addprefix shares-,$(FLAT_SESSIONS)) wires-SS wires-FF
 	python3 scripts/budget_table.py --shares $(SHARES) --out $(BUDGET_TABLE)
+
+# the partition's own wire from each pin to the cell behind it, at SS and FF
+wires-SS wires-FF: wires-%:
+	mkdir -p $(SHARES)
+	env WIRES_OUT=$(SHARES)/wires_$*.tsv WIRES_LIBS="$(call FLAT_CELLS,$*)" WIRES_NETLIST=$(STATION_VIEWS)/xf_station.v \
+	  WIRES_SPEF=$(STATION_VIEWS)/xf_station.spef WIRES_SDC=constraints/xf_station.func.sdc \
+	  $(PNR_EXE) -exit -no_init -threads $(CORE_THREADS) scripts/pin_wires.tcl > $(SHARES)/wires_$*.log 2>&1
+	tail -1 $(SHARES)/wires_$*.log
 
 $(addprefix shares-,$(FLAT_SESSIONS)): shares-%:
 	mkdir -p $(SHARES)/$*
