@@ -57,8 +57,7 @@ step core-layout make --no-print-directory place-core core check-floorplan-core
 if ! step budget-table make --no-print-directory budget-table; then
   uncovered=$(grep '^over budget:' "$out/budget-table.log" | while read -r line; do
     case "$line" in
-      *"readout outputs"*) key=readout-outputs ;;
-      *" at scan_"*) key=scan-ports ;;
+      *"outputs"*" hold partition: "*" at bc_out"*) key=broadcast-outputs ;;
       *) key=none ;;
     esac
     grep -q "^budget-table:$key " signoff/pending 2>/dev/null || echo "$line"
