@@ -324,10 +324,12 @@ Closure and hand-off
    * - DR-30
      - Laid out against the partition's real views, the top used up to 504 ps
        of the 330 ps central-input budget, so a partition built to its own
-       budgets would fail in the chip.
+       budgets would fail in the chip. The first budget view left out the
+       partition's insertion (190 ps at SS), so it held the top's inputs too
+       tight and its outputs too loose (readout data up to 336 ps of 300).
      - high
-     - The top is laid out against the budget view through routing. The
-       readout outputs (up to 336 ps of 300 in three copies) and the scan
-       ports' partition share (up to 222 ps of 211, and 47 ps against a
-       48 ps hold floor in one copy) are still over: open.
+     - The top is laid out against a budget view that counts the insertion,
+       through routing. The scan budget is 680 ps with no hold asked of the
+       scan outputs. The broadcast outputs' hold share in the table (47 to
+       48 ps against 48) stays open, see ``signoff/pending``.
      - Port budget table in flat timing (``make budget-table``), run R13.

@@ -476,7 +476,7 @@ that flat timing allows between the registers on the two sides of a partition bo
      - the top's west pins (470 ps outside), no register
      - 320 um
      - 663 ps
-     - in and out 700 ps
+     - in and out 680 ps
    * - all ports, ``shift``
      - the top's 4 ns and the longest wire
      - 320 um
@@ -495,23 +495,40 @@ stations 3 and 7 come out of the same cycle as the partition's first and
 last flop of each chain. The scan nets carry nothing else, so the top drives
 them through large repeaters: in the routed top they reach the farthest
 partition pin 155 ps after the west pin, about 0.5 ps per um, and the top
-needs 470 + 155 x 1.05 + 30 = 663 ps. The budget is 700 ps on each side, which
-leaves the partition 211 ps for the window that setup at SS and hold at FF
-both need under the derates. The first budget, 780 ps, came from the repeater
+needs 470 + 155 x 1.05 + 30 = 663 ps. The budget is 680 ps on each side, which
+leaves the partition 231 ps. The first budget, 780 ps, came from the repeater
 figure of the other ports and left the partition 131 ps, which no layout of
-the partition could meet (run R04). In shift every port has 4.4 ns.
+the partition could meet (run R04). At 700 ps the partition's scan outputs
+needed up to 222 ps of their 211 in flat timing, at the top's real load, and
+their earliest arrival at FF came 1 to 3 ps inside the 48 ps hold floor: the
+path spans 47 to 222 ps between the corners, wider than that window. The
+scan outputs cross at least 100 ps of the top's repeated wire before its
+pins, so the top asks no hold time of them and their minimum output delay is
+0, in shift too. In shift every port has 4.4 ns.
 
 The minimum input delay is 0, since the fastest spine flop (35 ps at FF) with the shortest wire,
 less the 30 ps skew, still arrives after the partition's mean clock. The minimum output delay is
 -40 ps, the hold time of a spine flop at FF (9 ps) plus the 30 ps skew.
 
 The numbers stand once, in ``signoff/xf_station.toml``, and the partition's SDC applies
-them. The top is laid out against a budget view of the placed partition, whose input setup
-and output delays are raised to what the budgets leave the partition, so the top's share
-of each hop is held to the budget in all eight placements. Sign-off times the top with
-the real views.
+them. The top is laid out against a budget view of the routed partition, whose input setup
+and output delays are raised to what the budgets leave the partition, from synthesis to
+the end of routing, so the top's share of each hop is held to the budget in all eight
+placements. The scan ports keep their real timing in that view, since their budget was
+taken from the routed top's scan nets and no repair can shorten them. Sign-off times the
+top with the real views.
 
-The shares measured on the first placed top are in the run record R03 (runs/).
+The port budget table (``make budget-table``, in ``runs/flat/``) splits every hop of
+every copy in flat timing at the partition pin and sets each side's share against its
+budget. Laid out against the real views, the top took up to 504 ps of the 330 ps
+central-input budget. The first budget view also left out the partition's insertion
+between its clock pin and its flops, to which the budgets refer: it held the top's inputs
+190 ps tighter than the budget and its outputs 190 ps looser, so the top's repair failed
+on estimated wires and the readout data took up to 336 ps of 300. With the insertion in
+the view, every setup share is within its budget. One group is still open in
+``signoff/pending``: the table counts hold from the late-derated mean clock, and by that
+count the earliest broadcast outputs of six copies come 47 to 48 ps after it, against
+the 48 ps floor, where the partition's own constraints give them +15 ps.
 
 Clock, power and test
 ---------------------
@@ -521,6 +538,18 @@ spine edge. The top's tree starts at the west ``clk`` pin, runs along the
 spine, and treats each partition clock pin as a sink with the insertion delay
 of the partition's timing view. Registers on each side of a partition
 boundary must see the clock within 30 ps of each other in flat timing.
+
+Both trees are built of LVT clock buffers, so they scale alike between SS and
+FF. With the top's tree in RVT, the partitions' port registers came 30 to
+50 ps early at SS and up to 12 ps late at FF, and no driver could balance both
+corners. Each partition clock pin gets a driver of its own, sized so that the
+copy's port registers come at the mean arrival of the spine registers that
+talk to them. The partition's insertion from its pin to those registers is
+taken from its routed netlist, under the late derate, for the edge that the
+driver gives the pin (184 ps at a 10 ps edge to 197 ps at 80 ps, at SS). The
+drivers are sized once on estimated wires after the tree and again on
+extracted wires after detailed routing, since the estimates of the top's tree
+ran about 7% slow, by a different amount in each region.
 
 Partitions route signals on M1 to M6. Their grid uses M1 rails and M5 and M6
 straps, with supply pins on M6. The top routes signals up to M7 and its grid
@@ -532,7 +561,10 @@ the rails is local, and 2.25% in the top, with 2.5 mW per SRAM.
 
 Every flop is a scan flop. ASAP7 scan flops have no asynchronous reset and
 only an inverted output, so resets are synchronous and chains invert. Each
-partition has four chains, balanced and stitched by location. The top brings
+partition has four chains, balanced and stitched by location after the first
+placement. Once the tree stands, each chain keeps its flops and ends but takes
+them leaf by leaf, so that neighbours on a chain share their clock path down
+to the leaf buffer and need no hold buffer between them. The top brings
 the 32 partition chains straight out to ``scan_in[31:0]`` and
 ``scan_out[31:0]`` and stitches its own flops into chains 32 to 35, so no
 chain crosses between levels and no lockup latch is needed. Shift runs at

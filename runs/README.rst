@@ -21,12 +21,19 @@ R05.3  xf_core    GDS         11,768       +24.6     0        +6.1   1        0 
 R05.5  xf_core    GDS         11,768       +22.2     0        +8.0   1        0     3,238        `r05_core_route.rst`_
 R06    xf_station sign-off    24,935       +29.5     0        +8.0   1        0     4,529        `r06_station_signoff.rst`_
 R08    xf_core    sign-off    11,754       +49.4     0        +9.9   1        0     3,238        `r08_core_signoff.rst`_
+R12    xf_station GDS         24,935       +24.8     0        +4.7   -        0     4,378        `r12_hold_buffers.rst`_
+R12    xf_core    GDS         11,770       +18.0     0        +7.4   -        0     2,786        `r12_hold_buffers.rst`_
 ====== ========== =========== ============ ========= ======== ====== ======== ===== ============ ===========================
 
 R05 rows give flat timing (both levels' netlists with every copy's parasitics),
 setup at SS and hold at FF over both modes.
 
-Mutants, coverage and random starts are in `r09_mutants_coverage.rst`_.
+R12 rows give the sign-off command's slack and areas on the layouts after the hold-buffer
+work (partial runs that renewed ``runs/signoff.csv``).
+
+Mutants, coverage and random starts are in `r09_mutants_coverage.rst`_. The four-state
+reset run on both levels' netlists is `r10_reset_netlist.rst`_, and the hand-off views
+and their read-back are `r11_handoff.rst`_.
 The project's own checks, each with the bad input that made it fail once,
 are in `r07_project_checks.rst`_. Flat timing reports are in ``runs/flat/``.
 
@@ -42,3 +49,6 @@ the figures of the last whole sign-off run of each level.
 .. _r07_project_checks.rst: r07_project_checks.rst
 .. _r08_core_signoff.rst: r08_core_signoff.rst
 .. _r09_mutants_coverage.rst: r09_mutants_coverage.rst
+.. _r10_reset_netlist.rst: r10_reset_netlist.rst
+.. _r11_handoff.rst: r11_handoff.rst
+.. _r12_hold_buffers.rst: r12_hold_buffers.rst
