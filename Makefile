@@ -5,7 +5,7 @@
 include flow/flow.mk
 include scripts/targets.mk
 
-CASES := workload lags reconfig packets earliest short modelstep marks overrun reset phase0 clamp drainwait
+CASES := workload lags reconfig packets earliest short modelstep marks overrun reset phase0 clamp
 SIGNOFF_JOBS ?= 4
 SO := build/so
 

@@ -58,8 +58,7 @@
       "+test=overrun",
       "+test=reset",
       "+test=phase0",
-      "+test=clamp",
-      "+test=drainwait"
+      "+test=clamp"
     ]
   },
   "spec": "doc/plan.rst",

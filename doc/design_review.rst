@@ -301,8 +301,8 @@ Closure and hand-off
        unobservable by reading only; in fact a fetch that waits an odd number
        of cycles returns 14 words and the packetizer then stalls.
      - medium
-     - None in the design. A bench run (``test=drainwait``) fetches into a
-       drain so that every partition sees odd and even waits.
+     - None in the design. The second part of the bench run ``test=clamp``
+       fetches into a drain so that every partition sees odd and even waits.
      - Run R09.
    * - DR-28
      - The scan enable is constant in both modes, so setup repair sized one

@@ -99,3 +99,11 @@ run count and cycle bound raised to 13 runs and 400,000 cycles. The sign-off
 bench check passes with the thirteen runs in 13.4 s together. The partition's
 bench list (``designs/xf_station.json``) does not have the run yet, and the
 partition's mutant check was not run again.
+
+The bench holds twelve runs at most, which the sign-off command's design check
+enforces, so ``drainwait`` no longer stands as a thirteenth run: its case follows
+the ``clamp`` case in the run ``test=clamp``, each part from its own reset
+(``res_tready`` is held low through the second reset). On the RTL the joined run
+passes, also from three random starts and from all ones. On the copy with the
+mutant in station 6 and without the design's assertions it fails with
+``cycle 71436: 113 of 164 packets received``.

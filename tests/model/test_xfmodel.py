@@ -399,7 +399,7 @@ def test_all_runs_build(tmp_path):
         case, outcome = gc.build(name)
         assert case.rst_n[:8].sum() == 0
         total += case.cycles
-    assert len(gc.RUNS) <= 13 and total <= 400000
+    assert len(gc.RUNS) <= 12 and total <= 400000
 
 
 def read_hex(path, digits):
