@@ -1,17 +1,17 @@
 name,figure,value
 xf_core,bench_lag_products_per_cycle,640
-xf_core,cell_area_um2,2792.59
+xf_core,cell_area_um2,2790.01
 xf_core,core_area_um2,8386.88
 xf_core,die_area_um2,98996.6
 xf_core,excepted_endpoints,0
 xf_core,exceptions,2
-xf_core,hold_slack_ns,0.003404
+xf_core,hold_slack_ns,0.005957
 xf_core,period_ns,0.941
-xf_core,power_mw,159.166
-xf_core,setup_slack_ns,0.069358
-xf_core,synth_cells,11770
+xf_core,power_mw,157.642
+xf_core,setup_slack_ns,0.07628
+xf_core,synth_cells,11754
 xf_core,timed_endpoints,23002
-xf_core,wire_length_um,168750
+xf_core,wire_length_um,175454
 xf_station,bench_lag_products_per_cycle,640
 xf_station,cell_area_um2,4374.22
 xf_station,core_area_um2,10279.2
