@@ -15,7 +15,9 @@ CORE = "flow/xf_core/orfs/results/asap7/xf_core/base"
 STATION_LOGS = "flow/xf_station/orfs/logs/asap7/xf_station/base"
 
 # hand-off name, where the file comes from (the build or the checkout that made it), and
-# the stamp or log of the run that wrote it
+# the stamp or log of the run that wrote it. The parasitics are those that sign-off
+# extracted and timed with, one file for every corner: sign-off sets the resistance of
+# the cuts itself, and the flow's own extraction read the top's worst path 6.3 ps slower.
 COPIES = [
     ("xf_station/xf_station.gds", "build", f"{STATION}/6_final.gds", "flow/xf_station/stamps/gds.sha256"),
     ("xf_station/xf_station.lef", "build", "flow/xf_core/station/xf_station.lef", None),
@@ -24,13 +26,13 @@ COPIES = [
      f"{STATION_LOGS}/views_TC.log"),
     ("xf_station/xf_station_fast.lib", "build", "flow/xf_station/views/xf_station_fast.lib", f"{STATION_LOGS}/views_BC.log"),
     ("xf_station/xf_station.v", "build", f"{STATION}/6_final.v", "flow/xf_station/stamps/6_report.sha256"),
-    ("xf_station/xf_station.spef", "build", f"{STATION}/6_final.spef", "flow/xf_station/stamps/6_report.sha256"),
+    ("xf_station/xf_station.spef", "build", "signoff/xf_station/parasitics/SS.spef", "signoff/xf_station/report.json"),
     ("xf_station/xf_station.func.sdc", "checkout", "constraints/xf_station.func.sdc", "git"),
     ("xf_station/xf_station.shift.sdc", "checkout", "constraints/xf_station.shift.sdc", "git"),
     ("xf_core/xf_core.gds", "build", f"{CORE}/6_final.gds", "flow/xf_core/stamps/gds.sha256"),
     ("xf_core/xf_core.v", "build", f"{CORE}/6_final.v", "flow/xf_core/stamps/6_report.sha256"),
     ("xf_core/xf_station.v", "build", f"{STATION}/6_final.v", "flow/xf_station/stamps/6_report.sha256"),
-    ("xf_core/xf_core.spef", "build", f"{CORE}/6_final.spef", "flow/xf_core/stamps/6_report.sha256"),
+    ("xf_core/xf_core.spef", "build", "signoff/xf_core/parasitics/SS.spef", "signoff/xf_core/report.json"),
     ("xf_core/xf_core.func.sdc", "checkout", "constraints/xf_core.func.sdc", "git"),
     ("xf_core/xf_core.shift.sdc", "checkout", "constraints/xf_core.shift.sdc", "git"),
 ]
