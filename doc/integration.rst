@@ -8,15 +8,16 @@ station partitions (``xf_station``) sit in two rows on a horizontal spine that
 holds the top logic. Station lanes and the clock enter on the west edge, and
 the command and result streams use the east edge.
 
-Both levels are signed off, the partition in run R06 and the top in run R08,
-which judged the layout of run R05.5. Flat timing of both levels together is
-clean on the same layouts (run R05.5). Each figure below stands in a table
-with the run that made it.
+Both levels are signed off on one build: run R13 made both to GDS from a clean
+checkout at commit 0ef6ffc and signed off the partition, and the top passed its
+whole sign-off on the same build in its release run R14. Flat timing of both levels
+together is clean on the same layouts (run R13). Each figure below stands in a
+table with the run that made it.
 
 .. figure:: images/xf_core_routed.png
    :width: 360
 
-   The routed core (run R05.5). Stations 0 to 3 lie above the spine and 4 to 7
+   The routed core (run R13). Stations 0 to 3 lie above the spine and 4 to 7
    below it, with the M8 and M9 straps over all.
 
 Placing the core
@@ -30,7 +31,7 @@ Placing the core
      - Source
    * - Core outline
      - 290.304 x 341.01 um (98,997 um2)
-     - frozen (the plan, section Sizing), area from run R08
+     - frozen (the plan, section Sizing), area from run R13
    * - Partition outline
      - 66.096 x 155.52 um, eight copies
      - frozen, the plan, section Sizing
@@ -44,8 +45,8 @@ Placing the core
      - 3.888 um
      - the plan, section Sizing
    * - Cells
-     - 211,180, with 16 SRAM macros
-     - run R08
+     - 226,586, with 16 SRAM macros
+     - run R13 (final netlists, fillers and taps not counted)
 
 The outline no longer follows synthesis, and sign-off holds the die area under
 99,000 um2.
@@ -196,8 +197,10 @@ Clock
 ``clk`` enters on the west edge on M4, near the middle of the spine. The top's
 tree runs along the spine and gives each partition's clock pin a driver of its
 own, sized so that the partition's port registers meet the spine registers
-that talk to them (run R05). The chip's tree sees the ``clk`` pin as one sink
-with the core's insertion delay behind it.
+that talk to them, first on estimated wires and again on extracted wires after
+routing (the plan, section Clock, power and test). Both levels' trees are LVT.
+The chip's tree sees the ``clk`` pin as one sink with the core's insertion delay
+behind it.
 
 .. list-table::
    :header-rows: 1
@@ -214,34 +217,34 @@ with the core's insertion delay behind it.
      - 30 ps setup, 8 ps hold
      -
      - specification
-   * - ``clk`` pin to the core's registers, sign-off latency
-     - 391 ps
-     - not recorded
-     - R08
+   * - ``clk`` pin to the core's port registers, mean (sign-off)
+     - 332 ps
+     - 199 ps
+     - R13
    * - ``clk`` pin to the spine registers at the partition ports
-     - 414 to 425 ps
-     - 224 to 235 ps
-     - R05.5, flat
+     - 345 to 356 ps
+     - 204 to 212 ps
+     - R13, flat
    * - ``clk`` pin to the partitions' port registers
-     - 402 to 421 ps
-     - 239 to 256 ps
-     - R05.5, flat
+     - 333 to 365 ps
+     - 207 to 226 ps
+     - R13, flat
    * - ``clk`` pin to the partitions' clock pins
-     - 222 to 227 ps
-     - 128 to 137 ps
-     - R05.5, flat
+     - 150 to 158 ps
+     - 95 to 102 ps
+     - R13, flat
    * - Skew of the core's tree
-     - 15.6 ps
+     - 16.7 ps
      -
-     - R08
+     - R13
    * - Spread of the core's port registers about their mean
-     - 8.0 ps
+     - 4.6 ps
      -
-     - R05.5
+     - R13
    * - Clock slew at the registers, typical corner
-     - 24.9 ps
+     - 31.0 ps
      -
-     - R05.5
+     - R13
 
 The flat figures are late arrivals with the 5% derate, from the boundary
 reports of flat timing. Setup and hold also carry 5% derates on cells and nets,
@@ -292,8 +295,9 @@ Scan
 All flops are scan flops, and the resets are synchronous. With the flops taking
 SI in shift, ``rst_n`` has no effect there. Chains 0 to 31 are the partitions'
 chains, partition s on chains 4s to 4s+3, and chains 32 to 35 hold the top's
-flops. Each level stitches its chains by location, and the order of the flops
-along a chain is read from the final netlists. No chain crosses between the
+flops. Each level stitches its chains by location after placement and takes
+them by clock leaf once the tree stands; the order of the flops along a chain is
+read from the final netlists. No chain crosses between the
 levels and the core has one clock, which leaves no need for a lockup latch
 inside. Where the chip joins the core's chains to others on another branch of
 its tree, it must add the lockup latch.
@@ -308,23 +312,25 @@ its tree, it must add the lockup latch.
    * - 4s, 4s+2 and 4s+3, s = 0 to 7
      - 1,524 each
      - the bits shifted in
-     - R04, R07
+     - R13
    * - 4s+1
      - 1,525 each
      - their complement
-     - R04, R07
+     - R13
    * - 32 to 35
      - 1,334 each
      - the bits shifted in
-     - R07
+     - R13
    * - all 36
      - 54,112 (48,776 in the partitions, 5,336 in the top)
      -
-     - R07
+     - R13
 
 The lengths are those that the scan shift simulation traced in the routed
-netlists, the partition's in run R04 (S6) and the whole core's in run R07. Both
-flushed all chains with no wrong bit. A full load takes 1,525 shift cycles,
+netlists of run R13, the partition's alone and the whole core's. Both flushed
+all chains with no wrong bit. Once the clock tree stands, each chain takes its
+flops leaf by leaf, so the order of the flops on a chain follows the tree, not
+the placement. A full load takes 1,525 shift cycles,
 15.25 us at 100 MHz.
 
 .. list-table::
@@ -386,29 +392,29 @@ under each M9 strap, and drop to the partitions' M6 supply pins.
      - Value
      - Run
    * - Core, workload, typical corner (0.7 V)
-     - 159.2 mW
-     - R08
+     - 157.6 mW
+     - R13
    * - One partition
-     - 19.48 mW
-     - R06
+     - 19.28 mW
+     - R13
    * - The two SRAMs of one partition, an estimate
      - 11.0 mW
-     - R06
-   * - The top's logic alone (159.2 mW less 8 x 19.48 mW)
-     - 3.3 mW
-     - R08, R06
-   * - Current per rail (159.2 mW at 0.7 V)
-     - 227 mA
-     - R08
+     - R13
+   * - The top's logic alone (157.6 mW less 8 x 19.28 mW)
+     - 3.4 mW
+     - R13
+   * - Current per rail (157.6 mW at 0.7 V)
+     - 225 mA
+     - R13
    * - Mean current per VDD bump, 42 bumps
      - 5.4 mA
-     - R08
+     - R13
    * - Mean current per VSS bump, 30 bumps
-     - 7.6 mA
-     - R08
+     - 7.5 mA
+     - R13
    * - Sixteen cores
-     - 2.55 W, 3.64 A per rail
-     - R08
+     - 2.52 W, 3.60 A per rail
+     - R13
 
 Power comes from the activity of the testbench's sustained workload run,
 without glitch power.
@@ -421,27 +427,27 @@ without glitch power.
      - Limit
      - Run
    * - Partition, worst rail
-     - 0.31%
+     - 0.26%
      - 0.75%
-     - R06
+     - R13
    * - Top, worst rail
-     - 1.52%
+     - 1.50%
      - 2.25%
-     - R08
+     - R13
    * - Both levels, VDD
-     - 1.72%
+     - 1.66%
      - 3%
-     - target check on R05.5 and R06
+     - target check on R13
    * - Both levels, VSS
-     - 1.82%
+     - 1.76%
      - 3%
-     - target check on R05.5 and R06
+     - target check on R13
    * - Left of the 3%, VDD
-     - 1.28% (9.0 mV)
+     - 1.34% (9.4 mV)
      -
      - from the row above
    * - Left of the 3%, VSS
-     - 1.18% (8.3 mV)
+     - 1.24% (8.7 mV)
      -
      - from the row above
 
@@ -450,6 +456,28 @@ power. The two levels' drops add, and the target check sums them rail by rail.
 The analysis takes the bump points as ideal, and the package, the bumps and any
 redistribution layer are not in it. If the chip holds the same 3% from its
 supply to the cells, the last two rows are what it has for those.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels into ``build/handoff/`` from the
+final databases, with a manifest of every file, its checksum, the commit and the
+run, and reads them back in a fresh timer session (run R11 gives the read-back).
+Each level comes with its GDS (the core's with the partitions merged), abstract LEF,
+Liberty at SS, TT and FF, final netlist, SPEF and the SDC of both modes; the core's
+netlist has the partition's beside it.
+
+Both abstracts are the opened copies. Written as the router writes them, every
+signal pin lies under an obstruction of its own layer, so a router from outside
+reaches none of them. In the copies each pin has a window from the nearest edge of
+the block to 72 nm past the pin, and the partition's copy is the file that the top
+was routed and signed off with. Supply pins stay covered and are reached from the
+grid above. The Liberty models were written from constraints without the driving
+cell, which would otherwise count into every arc; the chip times its own drivers.
+
+The SDC files source a small helper of the sign-off tool that sets each budget
+from the mean clock arrival at the registers, so they load only where that file is
+present; the resolved values are in the Pins section above.
 
 Flat timing
 -----------
@@ -471,35 +499,38 @@ are in the last two rows.
      - Boundary skew
      - Run
    * - flat, func, SS
-     - +22.2 ps
-     - +24.6 ps
-     - 23.2 ps
-     - R05.5
+     - +13.0 ps
+     - +18.5 ps
+     - 22.1 ps
+     - R13
    * - flat, func, FF
-     - +235.6 ps
-     - +8.0 ps
-     - 26.6 ps
-     - R05.5
+     - +244.3 ps
+     - +6.9 ps
+     - 18.7 ps
+     - R13
    * - flat, shift, SS
-     - +5,588.6 ps
-     - +24.6 ps
-     - 23.2 ps
-     - R05.5
+     - +5,597.0 ps
+     - +18.5 ps
+     - 22.1 ps
+     - R13
    * - flat, shift, FF
-     - +5,764.6 ps
-     - +8.0 ps
-     - 26.6 ps
-     - R05.5
+     - +5,773.3 ps
+     - +6.9 ps
+     - 18.7 ps
+     - R13
    * - top, with the partition's views
-     - +49.4 ps
-     - +9.9 ps
+     - +76.3 ps
+     - +6.0 ps
      -
-     - R08
+     - R13, R14
    * - partition
-     - +29.5 ps
-     - +8.0 ps
+     - +21.1 ps
+     - +4.3 ps
      -
-     - R06
+     - R13
+
+Flat timing reads the flow's own extraction, which read the top's worst path 6.3 ps
+slower than the sign-off's; the hand-off SPEF is the sign-off's.
 
 Flat timing does not cover the following:
 
@@ -525,21 +556,25 @@ flat timing derate it by 10% at SS and FF, and its power comes from the same
 view. These figures rest on it and are estimates:
 
 - any slack above on a path into or out of an SRAM
-- the SRAM power, 11.0 mW a partition and about 88 mW of the core's 159.2 mW
-  (runs R06 and R08)
+- the SRAM power, 11.0 mW a partition and about 88 mW of the core's 157.6 mW
+  (run R13)
 - the current per rail and per bump, and both levels' IR drop, which follow
   from that power
 
 Weak points
 -----------
 
-- The partition's functional budget for the scan ports (700 ps) rests on the
-  routed top's measured scan nets, about 0.5 ps per um (run R06). A top
-  rebuilt with slower scan nets needs the budget checked again.
-- The skew between registers across the partition ports is 26.6 ps at FF
-  against the 30 ps limit (run R05.5).
-- The top carries about 5,700 hold buffers, mostly on scan paths (run R05).
-- The top's testbench catches 26 of 30 mutants, exactly the bar. The survivors
-  are judged unobservable at the ports, one of them by reading rather than by a
-  run (run R09).
+- Hold margins are thin: +4.3 ps in the partition and +6.0 ps at the top at
+  sign-off, +6.9 ps in flat timing (run R13).
+- The top's closest setup path is in the model engine; it moved between +6 and
+  +20 ps over the layouts of the closure work (run R12).
+- The partition's clock slew at one register is 59.9 ps against the 60 ps limit
+  at the typical corner (run R13).
+- The port budget table counts the broadcast outputs' hold share at 47 to 48 ps
+  against a 48 ps floor in six copies; the partition's own constraints give the
+  same pins +15 ps (run R13, open in the sign-off configuration's pending list).
+- The partition's scan budget (680 ps on each side) rests on the routed top's
+  measured scan nets, about 0.5 ps per um; a top rebuilt with slower scan nets
+  needs it checked again.
+- The SDC files need the sign-off tool's helper (see Views).
 - SRAM timing and power are estimates (see Estimates).

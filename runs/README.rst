@@ -23,13 +23,18 @@ R06    xf_station sign-off    24,935       +29.5     0        +8.0   1        0 
 R08    xf_core    sign-off    11,754       +49.4     0        +9.9   1        0     3,238        `r08_core_signoff.rst`_
 R12    xf_station GDS         24,935       +24.8     0        +4.7   -        0     4,378        `r12_hold_buffers.rst`_
 R12    xf_core    GDS         11,770       +18.0     0        +7.4   -        0     2,786        `r12_hold_buffers.rst`_
+R13    xf_station sign-off    24,935       +21.1     0        +4.3   -        0     4,374        `r13_make_signoff.rst`_
+R13    xf_core    sign-off    11,754       +76.3     0        +6.0   -        0     2,790        `r13_make_signoff.rst`_
 ====== ========== =========== ============ ========= ======== ====== ======== ===== ============ ===========================
 
 R05 rows give flat timing (both levels' netlists with every copy's parasitics),
 setup at SS and hold at FF over both modes.
 
 R12 rows give the sign-off command's slack and areas on the layouts after the hold-buffer
-work (partial runs that renewed ``runs/signoff.csv``).
+work (partial runs that renewed ``runs/signoff.csv``). R13 is the one ``make signoff`` from
+a clean checkout at 0ef6ffc that both levels' figures in the README come from; the top's
+row there failed only the record check, and its whole run was repeated on the same build
+as its release run, R14.
 
 Mutants, coverage and random starts are in `r09_mutants_coverage.rst`_. The four-state
 reset run on both levels' netlists is `r10_reset_netlist.rst`_, and the hand-off views
@@ -52,3 +57,4 @@ the figures of the last whole sign-off run of each level.
 .. _r10_reset_netlist.rst: r10_reset_netlist.rst
 .. _r11_handoff.rst: r11_handoff.rst
 .. _r12_hold_buffers.rst: r12_hold_buffers.rst
+.. _r13_make_signoff.rst: r13_make_signoff.rst

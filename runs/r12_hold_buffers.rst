@@ -69,28 +69,29 @@ four buffers (615 of the 632). We left those as they are.
 Before and after
 ----------------
 
-Before is the build at 6e98437, after the build at 92e7aa0; both were built whole from
-their commits. Flat timing is over both modes.
+Before is the build at 6e98437, after the clean build of run R13 at 0ef6ffc, which also
+carries the later changes of the top's budget view and the scan budget; both were built
+whole from their commits. Flat timing is over both modes.
 
 =================================== =========== =========== =========== ===========
 Figure                              Partition   Partition   Top         Top
                                     before      after       before      after
 =================================== =========== =========== =========== ===========
-hold buffers, scan link             1,559       1           3,688       23
-hold buffers, scan port             16          14          16          20
-hold buffers, functional            912         615         1,730       156
-hold buffers, port                  2           2           5           1
-hold buffers, all                   2,489       632         5,439       200
-area of the hold buffers (um2)      179.8       54.1        452.3       15.3
-cells of the final netlist          28,494      26,676      20,116      14,823
-flat setup WNS at SS (ps)           +18.5                   +6.4
-flat hold WNS at FF (ps)            +6.8                    +5.7
-boundary skew SS / FF (ps)          26.6 / 28.2             18.5 / 16.7
+hold buffers, scan link             1,559       0           3,688       27
+hold buffers, scan port             16          13          16          17
+hold buffers, functional            912         632         1,730       291
+hold buffers, port                  2           2           5           2
+hold buffers, all                   2,489       647         5,439       337
+area of the hold buffers (um2)      179.8       53.9        452.3       26.2
+cells of the final netlist          28,494      26,434      20,116      15,114
+flat setup WNS at SS (ps)           +18.5                   +13.0
+flat hold WNS at FF (ps)            +6.8                    +6.9
+boundary skew SS / FF (ps)          26.6 / 28.2             22.1 / 18.7
 =================================== =========== =========== =========== ===========
 
 Flat timing covers both levels at once, so its figures stand in the middle of the table.
 The level sign-offs of the new layouts are in R13.
 
-The top's flat setup fell from +18.5 to +6.4 ps. The worst path is now in
-``model_engine`` (``sum_high_q``), inside the spine, and moved between +6 and +20 ps
-from one layout of this series to the next, so it is the top's closest path now.
+The top's worst setup path is now in ``model_engine`` (``sum_high_q`` and the enables of
+the ``g_pending`` clock gates), inside the spine; over the layouts of this series it
+moved between +6 and +20 ps, so it is the top's closest path.
