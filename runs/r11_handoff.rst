@@ -122,3 +122,28 @@ Not signed off, and not checked
 - The TT models are checked for pins only, not timed.
 - The hand-off ran in a checkout with other work in progress, so the files it
   wrote itself carry the dirty flag.
+
+On the build of run R13
+-----------------------
+
+``make handoff HANDOFF_FROM=<clean clone>/build`` was run again on the build of run R13
+(clean checkout at 0ef6ffc, pulled to 71508fc for the renewed record; the manifest marks
+the clone dirty because ``make signoff`` rewrites ``runs/flat/budgets.rst`` in it). The
+first read-back failed the 5 ps margin on setup at SS: 70.0 ps read back against 76.3 ps
+at sign-off in ``func``, and 5,592.9 against 5,605.5 ps in ``shift``, on the same worst
+path (``u_engine.g_ring[0].delay_rate[1]`` to ``u_engine.sum_low_q[15]``). Sign-off times
+with its own extraction, which sets the resistance of every cut layer, and the hand-off
+had packed the flow's ``6_final.spef``. The hand-off now packs the parasitics that
+sign-off extracted and timed with (one file serves every corner), and reads them back:
+
+.. code-block:: text
+
+   pins xf_station: netlist 169, LEF 169, slow 169, typical 169, fast 169, reachable 169: PASS
+   pins xf_core: netlist 226, LEF 226, slow 226, typical 226, fast 226, reachable 226: PASS
+   timing func SS setup: read back 76.3 ps, sign-off 76.3 ps, difference +0.0 ps: PASS
+   timing shift SS setup: read back 5605.7 ps, sign-off 5605.5 ps, difference +0.2 ps: PASS
+   timing func FF hold: read back 5.4 ps, sign-off 6.0 ps, difference -0.6 ps: PASS
+   timing shift FF hold: read back 5.4 ps, sign-off 6.0 ps, difference -0.6 ps: PASS
+
+The manifest holds 20 files. Flat timing still reads the flow's extraction, which is the
+more pessimistic of the two on the top's worst path.
