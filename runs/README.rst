@@ -25,6 +25,8 @@ R12    xf_station GDS         24,935       +24.8     0        +4.7   -        0 
 R12    xf_core    GDS         11,770       +18.0     0        +7.4   -        0     2,786        `r12_hold_buffers.rst`_
 R13    xf_station sign-off    24,935       +21.1     0        +4.3   -        0     4,374        `r13_make_signoff.rst`_
 R13    xf_core    sign-off    11,754       +76.3     0        +6.0   -        0     2,790        `r13_make_signoff.rst`_
+R14    xf_station release     24,935       +21.1     0        +4.3   -        0     4,374        `r14_release.rst`_
+R14    xf_core    release     11,754       +76.3     0        +6.0   -        0     2,790        `r14_release.rst`_
 ====== ========== =========== ============ ========= ======== ====== ======== ===== ============ ===========================
 
 R05 rows give flat timing (both levels' netlists with every copy's parasitics),
@@ -58,3 +60,4 @@ the figures of the last whole sign-off run of each level.
 .. _r11_handoff.rst: r11_handoff.rst
 .. _r12_hold_buffers.rst: r12_hold_buffers.rst
 .. _r13_make_signoff.rst: r13_make_signoff.rst
+.. _r14_release.rst: r14_release.rst
