@@ -17,11 +17,12 @@ command does not judge. Both runs passed the record check against ``runs/signoff
 ============ ========== =========== ========== ========== ========= ========= ===========
 Level        Setup, SS  Hold, FF    Power, TT  IR drop    Cells     Mutants   Run time
 ============ ========== =========== ========== ========== ========= ========= ===========
-xf_station   +21.1 ps   +4.3 ps     19.28 mW   0.26%      24,935    27 of 30  about 50 min
+xf_station   +21.1 ps   +4.3 ps     19.28 mW   0.26%      24,935    30 of 30  about 50 min
 xf_core      +76.3 ps   +6.0 ps     157.6 mW   1.50%      11,754    26 of 30  about 53 min
 ============ ========== =========== ========== ========== ========= ========= ===========
 
-The top's figures count the partitions through their timing views and, for power,
+Mutants are the "all" draw (the control draw caught 18 of 20 at both levels). The
+top's figures count the partitions through their timing views and, for power,
 through the partition's own run (19.28 mW each). Its levels check read the partition's
 whole run of R13 on the same GDS and RTL. The full check lists are in
 ``signoff_release_xf_station.txt`` and ``signoff_release_xf_core.txt``. The hand-off
