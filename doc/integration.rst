@@ -475,7 +475,7 @@ was routed and signed off with. Supply pins stay covered and are reached from th
 grid above. The Liberty models were written from constraints without the driving
 cell, which would otherwise count into every arc; the chip times its own drivers.
 
-The SDC files source a small helper of the sign-off tool that sets each budget
+The SDC files source a small Tcl file of the sign-off tool that sets each budget
 from the mean clock arrival at the registers, so they load only where that file is
 present; the resolved values are in the Pins section above.
 
@@ -576,5 +576,5 @@ Weak points
 - The partition's scan budget (680 ps on each side) rests on the routed top's
   measured scan nets, about 0.5 ps per um; a top rebuilt with slower scan nets
   needs it checked again.
-- The SDC files need the sign-off tool's helper (see Views).
+- The SDC files need that Tcl file of the sign-off tool (see Views).
 - SRAM timing and power are estimates (see Estimates).

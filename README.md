@@ -15,12 +15,16 @@ partitions.
 (R0), 4 to 7 below (MX), M8 and M9 power straps over all. Drawn from the final
 DEF by `make picture-final-core`.*
 
-Release 1.0 is signed off: one `make signoff` from a clean checkout at commit
-0ef6ffc (run R13) built both levels to GDS and gave `SIGNOFF PASS` on the
-partition and on the top with its eight partitions, and every project check
-passed, the port budget table apart, whose one open group stands in
-`signoff/pending`. The release bars passed at both levels on the same build
-(run R14).
+Release 1.0 is signed off on one build. One `make signoff` from a clean
+checkout at commit 0ef6ffc (run R13) built both levels to GDS, gave
+`SIGNOFF PASS` on the partition, and passed every project check but two: the
+top's sign-off failed only its record check, whose figures had been renewed
+from a working build, and the pin plan target lacked the new scan budget.
+Both were fixed at 71508fc without touching anything that the layouts read,
+the targets passed on the same build, and the release runs passed at both
+levels there (run R14): `SIGNOFF PASS` on the partition and on the top with
+its eight partitions. The port budget table's one open group stands in
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -80,7 +84,7 @@ Weak points, each with its record in `runs/`:
   at TT (`u_delay_line.pack[57]`, R13).
 - The partition's clock pins are balanced against the top on extracted wires
   after routing, because the tree's estimates ran about 7% slow (R12).
-- The hand-off SDCs source a helper of the sign-off tool, so they load only
+- The hand-off SDCs source a Tcl file of the sign-off tool, so they load only
   where it is installed (R11).
 - SRAM timing and power come from a typical-only model and are estimates.
 - Mutants at the top pass at 26 of 30 (control 18 of 20); the remaining
