@@ -30,7 +30,9 @@ its eight partitions. The port budget table's one open group stands in
 
 All figures are from run R13, `make signoff` at commit 0ef6ffc (records in
 `runs/`, sign-off excerpts in `runs/signoff_*.txt`, flat timing reports in
-`runs/flat/`). Commits after 0ef6ffc change documents and records only.
+`runs/flat/`). Commits after 0ef6ffc change documents, records, the pin plan
+target's table (`scripts/targets/pin_plan.py`) and which parasitics the hand-off
+packs (`scripts/handoff.py`); nothing that the layouts or the sign-off read.
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
