@@ -269,7 +269,8 @@ Closure and hand-off
      - ``make signoff`` builds both levels from a clean checkout and runs both
        whole sign-offs, flat timing, both scan flushes, the random starts, the
        reset runs and the targets, and fails on any of them.
-     - Run R13.
+     - Runs R13 and R15 (R15: ``SIGNOFF PASS`` at both levels in one run at
+       the release commit).
    * - DR-24
      - The partition outline was chosen again from each synthesis, so a change
        of area moved the die and the top with it.

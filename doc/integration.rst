@@ -8,11 +8,13 @@ station partitions (``xf_station``) sit in two rows on a horizontal spine that
 holds the top logic. Station lanes and the clock enter on the west edge, and
 the command and result streams use the east edge.
 
-Both levels are signed off on one build: run R13 made both to GDS from a clean
-checkout at commit 0ef6ffc and signed off the partition, and the top passed its
-whole sign-off on the same build in its release run R14. Flat timing of both levels
-together is clean on the same layouts (run R13). Each figure below stands in a
-table with the run that made it.
+Both levels are signed off in one run: run R15, ``make signoff`` from a clean
+checkout at the release commit 78d08e6 (tag ``v1.0``), built both to GDS and gave
+``SIGNOFF PASS`` at both levels, with flat timing of both levels together clean. R15
+repeated the layouts of run R13 (a clean checkout at 0ef6ffc) exactly: the same final
+netlists, DEF and parasitics, and byte-identical flat timing reports. The figures
+below cite R13, where they were first taken; R15 gives the same. Each figure stands
+in a table with the run that made it.
 
 .. figure:: images/xf_core_routed.png
    :width: 360

@@ -27,6 +27,8 @@ R13    xf_station sign-off    24,935       +21.1     0        +4.3   -        0 
 R13    xf_core    sign-off    11,754       +76.3     0        +6.0   -        0     2,790        `r13_make_signoff.rst`_
 R14    xf_station release     24,935       +21.1     0        +4.3   -        0     4,374        `r14_release.rst`_
 R14    xf_core    release     11,754       +76.3     0        +6.0   -        0     2,790        `r14_release.rst`_
+R15    xf_station sign-off    24,935       +21.1     0        +4.3   -        0     4,374        `r15_make_signoff.rst`_
+R15    xf_core    sign-off    11,754       +76.3     0        +6.0   -        0     2,790        `r15_make_signoff.rst`_
 ====== ========== =========== ============ ========= ======== ====== ======== ===== ============ ===========================
 
 R05 rows give flat timing (both levels' netlists with every copy's parasitics),
@@ -36,7 +38,10 @@ R12 rows give the sign-off command's slack and areas on the layouts after the ho
 work (partial runs that renewed ``runs/signoff.csv``). R13 is the one ``make signoff`` from
 a clean checkout at 0ef6ffc that both levels' figures in the README come from; the top's
 row there failed only the record check, and its whole run was repeated on the same build
-as its release run, R14.
+as its release run, R14. R15 is the one ``make signoff`` from a clean checkout at the
+release commit 78d08e6 (tag ``v1.0``) that gave ``SIGNOFF PASS`` at both levels in one
+run, with every step passing but the port budget table's open group; it repeated R13's
+layouts exactly, and the README's figures name it.
 
 Mutants, coverage and random starts are in `r09_mutants_coverage.rst`_. The four-state
 reset run on both levels' netlists is `r10_reset_netlist.rst`_, and the hand-off views
@@ -61,3 +66,4 @@ the figures of the last whole sign-off run of each level.
 .. _r12_hold_buffers.rst: r12_hold_buffers.rst
 .. _r13_make_signoff.rst: r13_make_signoff.rst
 .. _r14_release.rst: r14_release.rst
+.. _r15_make_signoff.rst: r15_make_signoff.rst

@@ -1,8 +1,9 @@
 Flat timing reports
 ===================
 
-These reports are those of run R13, ``make signoff`` from a clean checkout at commit
-0ef6ffc. They were written by ``make flat-core`` (``scripts/flat_timing.tcl`` and
+These reports are those of run R15, ``make signoff`` from a clean checkout at commit
+78d08e6 (tag ``v1.0``); run R13, at 0ef6ffc, wrote the same files byte for byte. They
+were written by ``make flat-core`` (``scripts/flat_timing.tcl`` and
 ``scripts/boundary_skew.tcl``): both levels' final netlists, the top's parasitics and
 each partition copy's parasitics read by ``-path``, one mode and corner a session, with
 the top's SDC of that mode. ``summary.txt`` gathers the four sessions. In each session

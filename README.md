@@ -11,28 +11,28 @@ partitions.
 
 <img src="doc/images/xf_core_routed.png" width="360" alt="xf_core routed: eight partitions on the spine">
 
-*The routed top of run R13 (commit 0ef6ffc): stations 0 to 3 above the spine
-(R0), 4 to 7 below (MX), M8 and M9 power straps over all. Drawn from the final
-DEF by `make picture-final-core`.*
+*The routed top of run R13 (commit 0ef6ffc), whose final DEF run R15 at the
+release commit repeated exactly: stations 0 to 3 above the spine (R0), 4 to 7
+below (MX), M8 and M9 power straps over all. Drawn from the final DEF by
+`make picture-final-core`.*
 
-Release 1.0 is signed off on one build. One `make signoff` from a clean
-checkout at commit 0ef6ffc (run R13) built both levels to GDS, gave
-`SIGNOFF PASS` on the partition, and passed every project check but two: the
-top's sign-off failed only its record check, whose figures had been renewed
-from a working build, and the pin plan target lacked the new scan budget.
-Both were fixed at 71508fc without touching anything that the layouts read,
-the targets passed on the same build, and the release runs passed at both
-levels there (run R14): `SIGNOFF PASS` on the partition and on the top with
-its eight partitions. The port budget table's one open group stands in
-`signoff/pending`.
+Release 1.0 is signed off in one run. One `make signoff` from a clean
+checkout at the release commit 78d08e6 (tag `v1.0`, run R15) built both levels
+to GDS and gave `SIGNOFF PASS` on the partition (29 checks) and on the top with
+its eight partitions (30 checks), and every project script passed: flat timing
+with boundary skew, both scan flushes, random starts, the reset runs and the
+targets. The port budget table's one open group stands in `signoff/pending`.
+R15 repeated the layouts of the earlier clean run R13 (commit 0ef6ffc) exactly,
+which had failed only the top's record check and a target table, both fixed
+without touching anything that the layouts read.
 
 ## Targets and measured results
 
-All figures are from run R13, `make signoff` at commit 0ef6ffc (records in
-`runs/`, sign-off excerpts in `runs/signoff_*.txt`, flat timing reports in
-`runs/flat/`). Commits after 0ef6ffc change documents, records, the pin plan
-target's table (`scripts/targets/pin_plan.py`) and which parasitics the hand-off
-packs (`scripts/handoff.py`); nothing that the layouts or the sign-off read.
+All figures are from run R15, `make signoff` at commit 78d08e6 (tag `v1.0`;
+records in `runs/`, sign-off excerpts in `runs/signoff_*.txt`, flat timing
+reports in `runs/flat/`). They equal those of run R13 at 0ef6ffc, whose
+layouts R15 repeated exactly. Commits after 78d08e6 change only documents and
+records.
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
@@ -77,13 +77,13 @@ is clean.
 Weak points, each with its record in `runs/`:
 
 - Hold margins are thin: +4.3 ps in the partition and +6.0 ps at the top
-  at sign-off, +6.9 ps flat (R13). The hold repair no longer pads ends that
+  at sign-off, +6.9 ps flat (R15). The hold repair no longer pads ends that
   meet the margin (R12).
 - The top's closest setup path is in `model_engine` (`sum_high_q` and the
   `g_pending` clock-gate enables); it moved between +6 and +20 ps over the
   layouts of the closure series (R12).
 - The partition's clock slew at a register is 59.9 ps against the 60 ps limit
-  at TT (`u_delay_line.pack[57]`, R13).
+  at TT (`u_delay_line.pack[57]`, R15).
 - The partition's clock pins are balanced against the top on extracted wires
   after routing, because the tree's estimates ran about 7% slow (R12).
 - The hand-off SDCs source a Tcl file of the sign-off tool, so they load only
@@ -94,10 +94,10 @@ Weak points, each with its record in `runs/`:
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its layouts were built at commit 0ef6ffc by one
-`make signoff` from a clean checkout (R13), and `signoff run --release` passed
-at both levels on that build (R14). `make handoff` builds the hand-off views
-from the same commit.
+Release 1.0 is tagged `v1.0` (commit 78d08e6). One `make signoff` from a
+clean checkout at that commit gave `SIGNOFF PASS` at both levels (R15), with the
+same layouts as R13 at 0ef6ffc, on which `signoff run --release` passed at both
+levels (R14). `make handoff` builds the hand-off views from the same commit.
 
 ## Using the repository
 
