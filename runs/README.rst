@@ -29,6 +29,8 @@ R14    xf_station release     24,935       +21.1     0        +4.3   -        0 
 R14    xf_core    release     11,754       +76.3     0        +6.0   -        0     2,790        `r14_release.rst`_
 R15    xf_station sign-off    24,935       +21.1     0        +4.3   -        0     4,374        `r15_make_signoff.rst`_
 R15    xf_core    sign-off    11,754       +76.3     0        +6.0   -        0     2,790        `r15_make_signoff.rst`_
+R15    xf_station release     24,935       +21.1     0        +4.3   -        0     4,374        `r15_make_signoff.rst`_
+R15    xf_core    release     11,754       +76.3     0        +6.0   -        0     2,790        `r15_make_signoff.rst`_
 ====== ========== =========== ============ ========= ======== ====== ======== ===== ============ ===========================
 
 R05 rows give flat timing (both levels' netlists with every copy's parasitics),
@@ -41,7 +43,8 @@ row there failed only the record check, and its whole run was repeated on the sa
 as its release run, R14. R15 is the one ``make signoff`` from a clean checkout at the
 release commit 78d08e6 (tag ``v1.0``) that gave ``SIGNOFF PASS`` at both levels in one
 run, with every step passing but the port budget table's open group; it repeated R13's
-layouts exactly, and the README's figures name it.
+layouts exactly, and the README's figures name it. Its release rows are
+``signoff run --release`` on the same build.
 
 Mutants, coverage and random starts are in `r09_mutants_coverage.rst`_. The four-state
 reset run on both levels' netlists is `r10_reset_netlist.rst`_, and the hand-off views

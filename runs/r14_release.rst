@@ -24,6 +24,8 @@ xf_core      +76.3 ps   +6.0 ps     157.6 mW   1.50%      11,754    26 of 30  ab
 Mutants are the "all" draw (the control draw caught 18 of 20 at both levels). The
 top's figures count the partitions through their timing views and, for power,
 through the partition's own run (19.28 mW each). Its levels check read the partition's
-whole run of R13 on the same GDS and RTL. The full check lists are in
-``signoff_release_xf_station.txt`` and ``signoff_release_xf_core.txt``. The hand-off
+whole run of R13 on the same GDS and RTL. The full check lists of these runs were
+committed as ``signoff_release_xf_station.txt`` and ``signoff_release_xf_core.txt``;
+those files now hold the release runs of R15, on a build equal to R13's, whose verdicts
+and figures are the same. The hand-off
 views of this build and their read-back are in run R11.

@@ -61,11 +61,25 @@ reports (``flat/``), and every sign-off figure above equals R13's. The GDS files
 only in the date that the writer puts in their headers; the budget table differs only
 in the dates and commit of its layout list.
 
-What this run did not cover
----------------------------
+Release runs
+------------
 
-- The release bars (``signoff run --release``) were not run on this build; R14 ran
-  them on R13's build, whose netlists, DEF and parasitics are the same.
+After ``make signoff``, ``signoff run --release`` ran whole at both levels on this
+build in the same clone at 78d08e6, side by side, each with its own ``--out``
+(partition ``-j 4``, top ``-j 11``; 03:05 to 03:49 UTC). Both passed, with the same
+figures as above:
+
+.. code-block:: text
+
+   SIGNOFF PASS xf_station: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS xf_core: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The check lists are in ``signoff_release_xf_station.txt`` and
+``signoff_release_xf_core.txt`` (they replace those of R14, which ran on R13's build).
+
+What stays open
+---------------
+
 - The budget table's open group is unchanged from R13: the late-derated mean clock
   that the table counts from puts the earliest ``bc_out[1]`` of six copies 47 to 48 ps
   after it, against 48; the partition's own constraints give those pins +15 ps and

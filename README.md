@@ -95,9 +95,10 @@ Weak points, each with its record in `runs/`:
 ## Release 1.0
 
 Release 1.0 is tagged `v1.0` (commit 78d08e6). One `make signoff` from a
-clean checkout at that commit gave `SIGNOFF PASS` at both levels (R15), with the
-same layouts as R13 at 0ef6ffc, on which `signoff run --release` passed at both
-levels (R14). `make handoff` builds the hand-off views from the same commit.
+clean checkout at that commit gave `SIGNOFF PASS` at both levels, and
+`signoff run --release` then passed at both levels on the same build (R15).
+The layouts equal those of R13 at 0ef6ffc. `make handoff` builds the hand-off
+views from the same commit.
 
 ## Using the repository
 
