@@ -464,7 +464,7 @@ Views
 
 ``make handoff`` writes the views of both levels into ``build/handoff/`` from the
 final databases, with a manifest of every file, its checksum, the commit and the
-run, and reads them back in a fresh timer session (run R11 gives the read-back).
+run, and reads them back in a fresh timer session (runs R11 and R16 give the read-back).
 Each level comes with its GDS (the core's with the partitions merged), abstract LEF,
 Liberty at SS, TT and FF, final netlist, SPEF and the SDC of both modes; the core's
 netlist has the partition's beside it.
@@ -477,9 +477,17 @@ was routed and signed off with. Supply pins stay covered and are reached from th
 grid above. The Liberty models were written from constraints without the driving
 cell, which would otherwise count into every arc; the chip times its own drivers.
 
-The SDC files source a small Tcl file of the sign-off tool that sets each budget
-from the mean clock arrival at the registers, so they load only where that file is
-present; the resolved values are in the Pins section above.
+The project's SDC files source a small Tcl file of the sign-off tool that sets each
+budget from the mean clock arrival at the registers, so they load only where that file
+is present. Beside them the hand-off carries a copy for each level, mode and corner
+(``LEVEL.MODE.CORNER.sdc``, twelve files) that names the register clock pin which that
+level's sign-off used as the reference at that corner, and loads in any timer; the pin
+differs between corners, so each copy serves its own corner only. The top's models and
+the read-back use these copies (run R16). Two timers can still differ on one point:
+for an output port's setup, the router's timer takes the reference pin's early arrival
+with its pessimism credit, where sign-off took the late arrival. On the partition's
+shift-mode outputs at SS that is 190.0 ps against 215.1 ps, so such paths read 25 ps
+more pessimistic there than in sign-off (run R16).
 
 Flat timing
 -----------
@@ -578,5 +586,6 @@ Weak points
 - The partition's scan budget (680 ps on each side) rests on the routed top's
   measured scan nets, about 0.5 ps per um; a top rebuilt with slower scan nets
   needs it checked again.
-- The SDC files need that Tcl file of the sign-off tool (see Views).
+- Port paths whose budget counts from a reference pin read up to 25 ps more
+  pessimistic in the router's timer than in sign-off (see Views, run R16).
 - SRAM timing and power are estimates (see Estimates).

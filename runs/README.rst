@@ -48,7 +48,8 @@ layouts exactly, and the README's figures name it. Its release rows are
 
 Mutants, coverage and random starts are in `r09_mutants_coverage.rst`_. The four-state
 reset run on both levels' netlists is `r10_reset_netlist.rst`_, and the hand-off views
-and their read-back are `r11_handoff.rst`_.
+and their read-back are `r11_handoff.rst`_; the hand-off SDCs that load without the
+sign-off tool, and the partition's read-back, are `r16_handoff_sdc.rst`_.
 The project's own checks, each with the bad input that made it fail once,
 are in `r07_project_checks.rst`_. Flat timing reports are in ``runs/flat/``.
 
@@ -70,3 +71,4 @@ the figures of the last whole sign-off run of each level.
 .. _r13_make_signoff.rst: r13_make_signoff.rst
 .. _r14_release.rst: r14_release.rst
 .. _r15_make_signoff.rst: r15_make_signoff.rst
+.. _r16_handoff_sdc.rst: r16_handoff_sdc.rst

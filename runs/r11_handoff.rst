@@ -147,3 +147,9 @@ sign-off extracted and timed with (one file serves every corner), and reads them
 
 The manifest holds 20 files. Flat timing still reads the flow's extraction, which is the
 more pessimistic of the two on the top's worst path.
+
+Later change
+------------
+
+Run R16 added SDC copies for each level, mode and corner that load without the sign-off
+tool, reads the partition back as well, and prints the level in each timing line.

@@ -40,6 +40,9 @@ COPIES = [
 # written by the hand-off itself from the top's database, and the read-back's table
 MADE = ["xf_core/xf_core.lef", "xf_core/xf_core_slow.lib", "xf_core/xf_core_typical.lib",
         "xf_core/xf_core_fast.lib", "readback.txt"]
+# each level's SDC for one mode and corner with the mean-arrival reference written out
+MADE += [f"{level}/{level}.{mode}.{corner}.sdc" for level in ("xf_station", "xf_core")
+         for mode in ("func", "shift") for corner in ("SS", "TT", "FF")]
 
 
 def utc(seconds):

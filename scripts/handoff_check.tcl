@@ -48,8 +48,13 @@ proc annotated {file} {
   }
 }
 
+# A hand-off SDC must load without the sign-off tool: it sources no file and calls none of its procedures.
 proc constrained {file} {
   if {[llength [get_clocks -quiet clk]] != 1} { fail "$file defines no clock clk" }
+  set handle [open $::handoff/[lindex [split $file .] 0]/$file]
+  set text [read $handle]
+  close $handle
+  if {[regexp -line {^\s*source\s|at_mean_arrival|clock_arrival} $text]} { fail "$file needs the sign-off tool's Tcl file" }
 }
 
 if {$session eq "pins"} {
@@ -74,8 +79,8 @@ if {$session eq "pins"} {
     annotated $level.spef
     set ::clock_tree_built 1
     foreach mode {func shift} {
-      read_sdc $handoff/$level/$level.$mode.sdc
-      constrained $level.$mode.sdc
+      read_sdc $handoff/$level/$level.$mode.SS.sdc
+      constrained $level.$mode.SS.sdc
     }
   }
 
@@ -129,21 +134,23 @@ if {$session eq "pins"} {
   finish "pins $level: netlist [dict size $ports], LEF [dict size $lef], [join $counts {, }], reachable $reachable"
 }
 
-# timing of the top on the partition's model, against the sign-off figure of the same mode and corner
+# timing of a level (the top on the partition's model of the corner) with the hand-off's
+# netlist, SPEF and SDC of that mode and corner, against the level's sign-off figure
+set level  $::env(CHECK_LEVEL)
 set mode   $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set name   [dict get {SS slow TT typical FF fast} $corner]
 foreach lib $::env(CHECK_LIBS) { read_liberty $lib }
-read_liberty $handoff/xf_station/xf_station_$name.lib
-read_verilog $handoff/xf_core/xf_core.v
-link_design xf_core
-read_spef $handoff/xf_core/xf_core.spef
+if {$level eq "xf_core"} { read_liberty $handoff/xf_station/xf_station_$name.lib }
+read_verilog $handoff/$level/$level.v
+link_design $level
+read_spef $handoff/$level/$level.spef
 set ::clock_tree_built 1
-read_sdc $handoff/xf_core/xf_core.$mode.sdc
+read_sdc $handoff/$level/$level.$mode.$corner.sdc
 set_propagated_clock [all_clocks]
 
-annotated xf_core.spef
-constrained xf_core.$mode.sdc
+annotated $level.spef
+constrained $level.$mode.$corner.sdc
 
 set check [dict get {SS setup FF hold} $corner]
 set slack [worst_slack [dict get {setup -max hold -min} $check]]
@@ -152,17 +159,17 @@ report_checks -path_delay [dict get {setup max hold min} $check] -digits 1 > $::
 set key ${check}_slack_${mode}_${corner}_ns
 if {![file readable $::env(CHECK_REFERENCE)]} {
   fail "no sign-off report $::env(CHECK_REFERENCE)"
-  finish "timing $mode $corner $check: read back [format %.1f $slack] ps"
+  finish "timing $level $mode $corner $check: read back [format %.1f $slack] ps"
 }
 set reference [open $::env(CHECK_REFERENCE)]
 set figures [read $reference]
 close $reference
 if {![regexp "\"$key\": *(\[-0-9.eE+\]+)" $figures -> signoff]} {
   fail "no $key in $::env(CHECK_REFERENCE)"
-  finish "timing $mode $corner $check: read back [format %.1f $slack] ps"
+  finish "timing $level $mode $corner $check: read back [format %.1f $slack] ps"
 }
 set signoff [expr {$signoff * 1000.0}]
 set delta [expr {$slack - $signoff}]
 if {abs($delta) > $::env(CHECK_MARGIN)} { fail "read back differs from sign-off by more than $::env(CHECK_MARGIN) ps" }
-finish [format "timing %s %s %s: read back %.1f ps, sign-off %.1f ps, difference %+.1f ps" \
-  $mode $corner $check $slack $signoff $delta]
+finish [format "timing %s %s %s %s: read back %.1f ps, sign-off %.1f ps, difference %+.1f ps" \
+  $level $mode $corner $check $slack $signoff $delta]

@@ -31,8 +31,8 @@ without touching anything that the layouts read.
 All figures are from run R15, `make signoff` at commit 78d08e6 (tag `v1.0`;
 records in `runs/`, sign-off excerpts in `runs/signoff_*.txt`, flat timing
 reports in `runs/flat/`). They equal those of run R13 at 0ef6ffc, whose
-layouts R15 repeated exactly. Commits after 78d08e6 change only documents and
-records.
+layouts R15 repeated exactly. Commits after 78d08e6 change documents, records
+and the hand-off scripts (R16); nothing that the layouts or the sign-off read.
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
@@ -86,8 +86,11 @@ Weak points, each with its record in `runs/`:
   at TT (`u_delay_line.pack[57]`, R15).
 - The partition's clock pins are balanced against the top on extracted wires
   after routing, because the tree's estimates ran about 7% slow (R12).
-- The hand-off SDCs source a Tcl file of the sign-off tool, so they load only
-  where it is installed (R11).
+- The project's SDCs source a Tcl file of the sign-off tool. The hand-off adds a
+  copy for each level, mode and corner with sign-off's reference pin written out,
+  which loads without it; the router's timer still reads output paths that count
+  from that pin up to 25 ps more pessimistic than sign-off, so the partition's
+  shift-mode setup at SS is left out of the read-back (R16).
 - SRAM timing and power come from a typical-only model and are estimates.
 - Mutants at the top pass at 26 of 30 (control 18 of 20); the remaining
   survivors are explained in R09.
@@ -111,7 +114,7 @@ everything that names them lives in `tools/`.
 | --- | --- |
 | `make ci` | the test command: model tests, case check, bench, coverage and mutants at both levels, partition flow with its checks, equivalence, early sign-off |
 | `make signoff` | both levels from a clean checkout to GDS, both whole sign-offs, flat timing with boundary skew, the port budget table, both scan flushes, random starts, reset runs and targets; summary in `build/signoff_all/summary.txt` |
-| `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC), a manifest, and their read-back against sign-off |
+| `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, and SDC for each mode and corner that loads without the sign-off tool), a manifest, and their read-back against sign-off |
 | `make bench`, `make bench-starts` | the twelve testbench runs on the RTL, from reset and from random and all-ones states |
 | `make reset-xcheck` | four-state runs on the RTL and both synthesized netlists: no control unknown after reset |
 | `make cases` | write `tests/cases/` again from the reference model |
