@@ -101,7 +101,9 @@ Release 1.0 is tagged `v1.0` (commit 78d08e6). One `make signoff` from a
 clean checkout at that commit gave `SIGNOFF PASS` at both levels, and
 `signoff run --release` then passed at both levels on the same build (R15).
 The layouts equal those of R13 at 0ef6ffc. `make handoff` builds the hand-off
-views from the same commit.
+views from a build of that commit; since commit c12d949 it also writes SDC
+copies that load without the sign-off tool (R16), with the same layouts and
+sign-off figures.
 
 ## Using the repository
 
