@@ -334,3 +334,16 @@ Closure and hand-off
        scan outputs. The broadcast outputs' hold share in the table (47 to
        48 ps against 48) stays open, see ``signoff/pending``.
      - Port budget table in flat timing (``make budget-table``), run R13.
+   * - DR-31
+     - The hand-off SDCs sourced a Tcl file of the sign-off tool to find the
+       budgets' reference pin, so they loaded only where it is installed, and
+       a timer that finds the pin again picks another one (many registers lie
+       within a picosecond of the mean, and the pin differs by corner).
+     - medium
+     - The hand-off adds a copy for each level, mode and corner with the pin
+       that sign-off used written out; the read-back uses those copies and
+       rejects one that still needs the tool. The router's timer reads output
+       paths that count from that pin up to 25 ps more pessimistic than
+       sign-off (early against late arrival); the partition's shift-mode setup
+       at SS is therefore not read back.
+     - Hand-off read-back (``make handoff``), run R16.

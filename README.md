@@ -58,7 +58,7 @@ and the hand-off scripts (R16); nothing that the layouts or the sign-off read.
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`, DR-1 to DR-30) and the integration notes
+table (`doc/design_review.rst`, DR-1 to DR-31) and the integration notes
 (`doc/integration.rst`, `doc/pin_plan.rst`); the reference model and its twelve
 generated bench cases; the RTL at 16 lags, frozen at commit 2bf3426; the
 testbench, whose twelve runs pass on the RTL, from random and all-ones starts
