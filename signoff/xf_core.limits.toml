@@ -76,3 +76,8 @@ min = 640
 [[goal]]
 figure = "die_area_um2"
 max = 99000
+
+# workload power at TT: eight partitions at 15 mW and the top's own logic
+[[goal]]
+figure = "power_mw"
+max = 125.0

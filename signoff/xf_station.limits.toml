@@ -14,7 +14,7 @@ top_layer = "M6"
 top_supply_layer = "M6"
 
 [power]
-# each SRAM macro is taken at 2.5 mW
+# 2.5 mW per SRAM macro, added to what its timing model gives
 macro_mw = { fakeram_256x64 = 2.5 }
 
 # functional clock, 1.0625 GHz
@@ -35,3 +35,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max = 10280
+
+# workload power at TT, at most the 15 mW per partition that the power plan expects
+[[goal]]
+figure = "power_mw"
+max = 15.0
