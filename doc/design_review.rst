@@ -347,3 +347,53 @@ Closure and hand-off
        sign-off (early against late arrival); the partition's shift-mode setup
        at SS is therefore not read back.
      - Hand-off read-back (``make handoff``), run R16.
+
+Power review
+------------
+
+The power plan of release 1.1 (plan, Power) gates both SRAM clocks and five
+register groups. It was reviewed against the requirements and the changed plan
+by a reviewer who had no part in the change, before the RTL was changed. These
+cases were worked through and found sound: an SRAM access in the first cycle
+after reset, the first access after a frame strobe with a delay jump, the
+accumulator bank's read-modify-write of a dump meeting a readout read, scan
+shift with every gate open and the capture after it, and the enable timing of
+the SRAM gates. The rows below are the faults that were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-32
+     - The workload integrates in 16,384 of its 27,856 cycles (four one-frame
+       integrations after the start-up wait), so its power is an average over
+       a run that is idle for 41% of the time. In sustained integration the
+       chains, their clock branches and the accumulator port work 1.7 times
+       as often, and the partition draws more than the figure that the goal
+       judges.
+     - high
+     - None to the goal, which the specification sets on the workload. The
+       plan gives the estimate for sustained integration beside the
+       measured figure, and the README lists it as open.
+     - Power breakdown of run R17 and the estimate derived from it.
+   * - DR-33
+     - The plan said that every gate's enable includes the synchronous reset,
+       but the delay line's windows and the rotator's rate have no reset,
+       so a reader would expect them to clear in a mid-traffic reset.
+     - medium
+     - The plan now says which groups have a reset (the register bank's two,
+       whose enables include it) and that the windows and the rate have none,
+       as in release 1.0, and are loaded before use.
+     - Four-state reset runs on the RTL and both synthesized netlists
+       (``make reset-xcheck``), ``test=reset``, equivalence at sign-off.
+   * - DR-34
+     - The power table gave 136 shadow and active flops with no source, and
+       its logic row held fillers and taps without saying so.
+     - low
+     - The flop count is the netlist's (135) and the row is relabelled.
+     - Plan, Power.

@@ -555,7 +555,7 @@ Partitions route signals on M1 to M6. Their grid uses M1 rails and M5 and M6
 straps, with supply pins on M6. The top routes signals up to M7 and its grid
 uses M8 and M9, which drop to the partitions' M6 pins. Power enters at
 flip-chip bumps with VDD and VSS each on a 50 um pitch, fed on M9 over the
-area of a 16 um pad. We expect about 15 mW per partition. The 3% IR-drop limit
+area of a 16 um pad. The 3% IR-drop limit
 is shared out as 0.75% inside a partition, whose drop from its M6 straps to
 the rails is local, and 2.25% in the top, with 2.5 mW per SRAM.
 
@@ -570,6 +570,91 @@ the 32 partition chains straight out to ``scan_in[31:0]`` and
 chain crosses between levels and no lockup latch is needed. Shift runs at
 100 MHz with ``scan_en`` high, which also holds every clock gate open. Clock
 gates are instantiated through one wrapper around the kit's ICG cell.
+
+Power
+-----
+
+The partition is planned at about 15 mW on the workload at TT, and the core at
+125 mW (eight partitions and the top's own logic). The workload is the bench
+run ``test=workload``, whose activity the power figures are computed from.
+Each SRAM is charged the 2.5 mW per macro that the IR-drop target assumes, on
+top of what its timing model gives, in the power and in the IR-drop figures.
+
+Release 1.0 drew 19.28 mW a partition and 157.6 mW for the core (run R15). We
+split each level's power by class from the instance report of that run:
+
+=============================== ========== ========== ====================
+Class                           Instances  mW (R15)   Expected after gating
+=============================== ========== ========== ====================
+SRAM model, delay line          1          2.99       0.31
+SRAM model, accumulator bank    1          2.99       0.66
+SRAM, 2.5 mW a macro added      2          5.00       5.00
+Flops, lag chains               4,905      2.58       2.58
+Flops, delay line               424        0.58       0.25
+Flops, other units              768        1.03       0.83
+Clock buffers                   156        1.48       1.35
+Other cells, fillers and taps   93,511     2.60       2.60
+Clock gates                     10         0.01       0.03
+Partition                                  19.28      13.6
+=============================== ========== ========== ====================
+
+The SRAM model charges 1.345 pJ on every clock transition, whatever ``ce_in``
+does, so an ungated macro costs 2.86 mW at 1.0625 GHz plus 0.13 mW leakage.
+On the workload the accumulator bank's port is busy in 18.4% of the cycles and
+the delay line's in 6.3% (one write and one fetch every 32 cycles). The flops
+that hold their value most cycles are the delay line's two windows (268 flops,
+loaded at most once every 32 cycles), the shadow and active registers
+(135 flops in the netlist, loaded on a register write or a frame commit) and
+the rotator's rate (32 flops, once a frame). An ungated flop that holds its value costs
+about 1.2 uW, and one behind a closed gate almost nothing.
+
+The top's own logic drew 3.42 mW in R15 (flops 1.75 mW, clock buffers
+1.20 mW, other logic 0.46 mW) beside its eight partitions at 154.2 mW. The
+top already gates its command, model and readout registers, and is not
+changed. With the partition at 13.6 mW we expect the core at about 112 mW.
+
+A compiled SRAM draws most of its power on accesses, unlike this model, so
+the saving at the SRAMs is an estimate and is likely smaller in silicon.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is the clock-gate wrapper around the kit's ICG cell, whose enable
+is latched while the clock is low. The gates added for power are:
+
+======================== ================================ ==========================================
+Gate                     Registers                        Enable
+======================== ================================ ==========================================
+SRAM wrapper (both)      the macro's clock pin            ``ce`` of the same cycle's access
+``delay_line`` staged    staged tail, word and next word  a read returns for the staged window
+``delay_line`` active    active tail, word and next word  takeover, word advance, or an active fetch returns
+``station_regs`` shadow  chain, delay, phase, rate        reset, or a register write to this partition
+``station_regs`` active  run bit and chain configuration  reset, or the frame commit
+``phase_nco`` rate       rate                             the frame's first sample
+======================== ================================ ==========================================
+
+Each enable covers every load of its group, so the registers behave exactly
+as without the gate, and the load conditions stay in the RTL. The register
+bank's two groups have a synchronous reset, and their enables include it. The
+windows and the rate have no reset, as in release 1.0: the windows are filled
+by the takeover and the word advances before the first frame is used, and the
+rate loads with the first sample of every frame. The SRAM's ``ce`` is registered in the cycle before the
+access, so the gate's latch takes it while the clock is low and passes the
+edge of the access, including the first access after reset. With the clock
+stopped the macro's read data holds its last value, which no caller reads:
+each caller registers read data only in the cycle after a read, as before.
+In shift ``scan_en`` holds every gate open, so the SRAMs are clocked and
+written with whatever the chains shift through their port registers, as in
+release 1.0. In capture every gate follows its enable.
+
+The partition's tree takes each SRAM gate's clock pin as a sink once the
+register tree stands, on the leaf of the nearest register whose clock is not
+gated or on the net one level above it, whichever puts the macro's clock pin
+nearer to that register's clock at SS. The gate's delay is about that of a
+leaf buffer, so the macro sees the clock at the registers' latency and the
+SRAM inputs need no more hold buffers than before (their hold is about 50 ps
+at every corner). The other new gates are clock gates like those of the lag
+chains, and the tree builder balances their branches.
 
 Timing budget
 -------------
