@@ -680,3 +680,17 @@ top as RTL from random and all-ones states and the packetizer's assertion
 fired in the first cycle (run R04, S4). Every later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and is listed here.
 
+
+Release 1.1 changes the partition's RTL for power, as the instance power report
+of run R15 called for (plan, Power):
+
+- ``sram_256x64`` clocks its macro through a clock gate enabled by ``ce``
+  (both macros drew 2.86 mW each of clock power, busy in 18.4% and 6.3% of
+  the workload's cycles);
+- ``delay_line`` puts its staged and active windows on two clock gates
+  (268 flops at about 1.2 uW each, loaded at most once every 32 cycles);
+- ``station_regs`` puts its shadow and active registers on two clock gates
+  (135 flops, 0.17 mW, loaded on a write or a commit);
+- ``phase_nco`` puts its rate on a clock gate that opens with the frame's
+  first sample (32 flops, 0.04 mW);
+- ``xf_station`` passes ``scan_en`` to the three units for their gates.

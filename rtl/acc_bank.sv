@@ -186,12 +186,13 @@ module acc_bank
   end
 
   sram_256x64 u_sram (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (sum),
-    .rdata (ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce),
+    .we      (ram_we),
+    .addr    (ram_addr),
+    .wdata   (sum),
+    .rdata   (ram_rdata)
   );
 
   // drain datapath, the chains deliver half sums

@@ -4,12 +4,14 @@
 // after it and the last three samples of the word before), which fetches the
 // next word each time the read position enters a new one. At phase 3,904 the
 // same words for the next frame's delay are fetched into a staged window, which
-// replaces the active one on the first sample of the next frame.
+// replaces the active one on the first sample of the next frame. Both windows
+// load only a few times a frame, so each sits on a clock gate of its own.
 module delay_line
   import xf_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  smp,
   input  logic        strobe,
   input  logic        swap,
@@ -64,6 +66,11 @@ module delay_line
   dest_t       port_dest;
   dest_t       read_dest;
   logic [63:0] read_data;
+
+  logic        staged_load;
+  logic        active_load;
+  logic        staged_clk;
+  logic        active_clk;
 
   logic [5:0]  active_tail;
   logic [63:0] active_word;
@@ -204,16 +211,35 @@ module delay_line
   end
 
   sram_256x64 u_sram (
-    .clk   (clk),
-    .ce    (port_ce),
-    .we    (port_we),
-    .addr  (port_addr),
-    .wdata (pack),
-    .rdata (read_data)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (port_ce),
+    .we      (port_we),
+    .addr    (port_addr),
+    .wdata   (pack),
+    .rdata   (read_data)
+  );
+
+  // window clocks
+  assign staged_load = read_dest inside {DEST_STAGED_TAIL, DEST_STAGED_WORD, DEST_STAGED_NEXT};
+  assign active_load = takeover || advance || read_dest == DEST_ACTIVE_NEXT;
+
+  clock_gate u_staged_gate (
+    .clk     (clk),
+    .en      (staged_load),
+    .scan_en (scan_en),
+    .gclk    (staged_clk)
+  );
+
+  clock_gate u_active_gate (
+    .clk     (clk),
+    .en      (active_load),
+    .scan_en (scan_en),
+    .gclk    (active_clk)
   );
 
   // staged window
-  always_ff @(posedge clk) begin
+  always_ff @(posedge staged_clk) begin
     if (read_dest == DEST_STAGED_TAIL) begin
       staged_tail <= read_data[63:58];
     end
@@ -226,7 +252,7 @@ module delay_line
   end
 
   // active window
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     if (takeover) begin
       active_tail <= staged_tail;
       active_word <= staged_word;

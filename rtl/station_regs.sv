@@ -1,9 +1,12 @@
-// Register bus shadows of one partition and its active chain configuration
+// Register bus shadows of one partition and its active chain configuration.
+// Both groups change only on a write, a commit or a reset, so each has a clock
+// gate whose enable covers every load, the reset included.
 module station_regs
   import xf_pkg::*;
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic [2:0]             station_id,
   input  logic                   reg_wen,
   input  logic [7:0]             reg_addr,
@@ -29,8 +32,26 @@ module station_regs
 
   assign selected = reg_wen && (reg_addr[7:5] == station_id);
 
+  // group clocks
+  logic shadow_clk;
+  logic active_clk;
+
+  clock_gate u_shadow_gate (
+    .clk     (clk),
+    .en      (!rst_n || selected),
+    .scan_en (scan_en),
+    .gclk    (shadow_clk)
+  );
+
+  clock_gate u_active_gate (
+    .clk     (clk),
+    .en      (!rst_n || commit),
+    .scan_en (scan_en),
+    .gclk    (active_clk)
+  );
+
   // shadows, other indices are ignored
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shadow_clk) begin
     if (!rst_n) begin
       cfg_shadow <= '0;
       delay_shadow <= DELAY_RESET;
@@ -80,7 +101,7 @@ module station_regs
   // active copy, chain 0 always starts a group
   logic [CHAINS-1:1] active_concat;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     if (!rst_n) begin
       run <= 1'b0;
       active_concat <= '0;

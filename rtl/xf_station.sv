@@ -73,6 +73,7 @@ module xf_station
   station_regs u_station_regs (
     .clk          (clk),
     .rst_n        (rst_q),
+    .scan_en      (scan_en),
     .station_id   (station_id_q),
     .reg_wen      (reg_wen_q),
     .reg_addr     (reg_addr_q),
@@ -102,6 +103,7 @@ module xf_station
   delay_line u_delay_line (
     .clk           (clk),
     .rst_n         (rst_q),
+    .scan_en       (scan_en),
     .smp           (smp_q),
     .strobe        (strobe_q),
     .swap          (swap_q),
@@ -126,6 +128,7 @@ module xf_station
 
   phase_nco u_phase_nco (
     .clk          (clk),
+    .scan_en      (scan_en),
     .strobe       (z_strobe),
     .phase_shadow (phase_shadow),
     .rate_shadow  (rate_shadow),
