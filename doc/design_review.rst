@@ -358,7 +358,8 @@ cases were worked through and found sound: an SRAM access in the first cycle
 after reset, the first access after a frame strobe with a delay jump, the
 accumulator bank's read-modify-write of a dump meeting a readout read, scan
 shift with every gate open and the capture after it, and the enable timing of
-the SRAM gates. The rows below are the faults that were shown.
+the SRAM gates. The rows below are the faults that were shown, and one that the
+first layout showed.
 
 .. list-table::
    :header-rows: 1
@@ -397,3 +398,14 @@ the SRAM gates. The rows below are the faults that were shown.
      - low
      - The flop count is the netlist's (135) and the row is relabelled.
      - Plan, Power.
+   * - DR-35
+     - The first layout with gated SRAM clocks had each ICGx1 drive the
+       macro's 25 fF clock pin, 190 ps at SS, so the macro clock came about
+       160 ps after the registers' and the tree step inserted 1,306 hold
+       buffers against the SRAM inputs' 50 ps hold.
+     - high
+     - Each SRAM gate drives a clock buffer at the macro's clock pin, and
+       the gate's clock pin is joined at the level of the tree that brings
+       the macro's clock nearest to the nearest ungated register's (within
+       10 ps at SS).
+     - Partition layout and hold-buffer count, run R17.

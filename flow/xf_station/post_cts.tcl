@@ -1,7 +1,5 @@
 # SRAM clocks, constraints after the tree and timing repair
 
-# Each SRAM takes the leaf of the nearest register whose clock is not gated, so it sees
-# the clock at the registers' own latency.
 proc from_clock_port {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set driver [$net getFirstOutput]
@@ -15,13 +13,36 @@ proc from_clock_port {net} {
   return 0
 }
 
+proc late_clock {pin} {
+  with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+  if {![regexp {\(clk \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
+    utl::error FLW 943 "no clock arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+
+# An ICGx1 driving the macro's 25 fF clock pin takes 190 ps at SS, so each SRAM gate
+# drives a clock buffer placed at the pin. The gate then takes the leaf of the nearest
+# register whose clock is not gated, or a net up to three levels above it, whichever
+# brings the macro's clock pin nearest to that register's clock at SS. Hold at the SRAM
+# inputs (about 50 ps) then needs no more buffers than with the macro on the leaf.
+source $::env(FLOW_ROOT)/common/tree_constraints.tcl
+source $::env(FLOW_ROOT)/common/scan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-foreach pin $::sram_clock_pins {
-  set box [$pin getBBox]
+foreach pair $::sram_gate_pins {
+  lassign $pair gate_pin macro_pin
+  set box [$macro_pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set macro [$macro_pin getInst]
+  set outside [expr {$x - [[$macro getBBox] xMin] < [[$macro getBBox] xMax] - $x ? -$dbu : $dbu}]
+  insert_buffer -net [[$macro_pin getNet] getName] -buffer_cell BUFx8_ASAP7_75t_L \
+    -location [list [expr {($x + $outside) / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name [$macro getName]_clkbuf -net_name [$macro getName]_clk
+
   set best ""
+  set flop ""
   set distance 0
   foreach inst [$block getInsts] {
     if {![string match "SDFH*" [[$inst getMaster] getName]]} continue
@@ -31,14 +52,32 @@ foreach pin $::sram_clock_pins {
     set leaf [[$inst findITerm CLK] getNet]
     if {[from_clock_port $leaf]} {
       set best $leaf
+      set flop $inst
       set distance $d
     }
   }
-  $pin connect $best
-  utl::info FLW 941 "[[$pin getInst] getName]/clk on [$best getName], [expr {$distance / double($dbu)}] um from its register"
+
+  set macro_clock [get_pins "[$macro getName]/clk"]
+  set flop_clock [get_pins "[$flop getName]/CLK"]
+  set choice ""
+  set net $best
+  for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+    $gate_pin connect $net
+    estimate_parasitics -placement
+    set gap [expr {[late_clock $macro_clock] - [late_clock $flop_clock]}]
+    utl::info FLW 944 "[$macro getName]/clk with its gate on [$net getName]: [format %+.1f $gap] ps from [$flop getName]"
+    if {$choice eq "" || abs($gap) < abs($choice_gap)} {
+      set choice $net
+      set choice_gap $gap
+    }
+    $gate_pin disconnect
+    set parent [clock_parent $net]
+    set net [expr {$parent eq "" ? "NULL" : [$block findNet $parent]}]
+  }
+  $gate_pin connect $choice
+  utl::info FLW 941 "[[$gate_pin getInst] getName]/CLK on [$choice getName], [format %+.1f $choice_gap] ps from [$flop getName], [expr {$distance / double($dbu)}] um away"
 }
 
-source $::env(FLOW_ROOT)/common/tree_constraints.tcl
 estimate_parasitics -placement
 
 # scan_en is constant in both modes, so later repairs pass its buffer tree by, and the
@@ -46,7 +85,6 @@ estimate_parasitics -placement
 # repaired here with the case analysis lifted and a margin for the routing.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 30 -cap_margin 20
-source $::env(FLOW_ROOT)/common/scan.tcl
 scan_enable_floor
 set_case_analysis 0 [get_ports scan_en]
 
