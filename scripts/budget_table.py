@@ -10,7 +10,7 @@ import pin_plan
 
 ROOT = pin_plan.ROOT
 SHARES = ROOT / "build/flat/shares"
-OUTPUT = ROOT / "runs/flat/budgets.rst"
+OUTPUT = ROOT / "build/flat/budgets.rst"
 
 # Setup is read at the slow corner and hold at the fast one, in each mode.
 SESSIONS = {"func": ("func_slow", "func_fast"), "shift": ("shift_slow", "shift_fast")}

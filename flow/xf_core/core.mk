@@ -101,14 +101,24 @@ signoff-core:
 	tail -1 $(SO)/xf_core.log
 
 # Each copy's and the top's share of every partition port budget, from flat timing of the
-# routed layouts as they stand (runs/flat/budgets.rst)
+# routed layouts as they stand. The table is written into the build; record-flat copies it
+# and the flat timing reports into runs/flat for a run record.
 SHARES ?= $(FLAT)/shares
-BUDGET_TABLE ?= runs/flat/budgets.rst
+BUDGET_TABLE ?= $(FLAT)/budgets.rst
 
-.PHONY: budget-table $(addprefix shares-,$(FLAT_SESSIONS)) wires-SS wires-FF
+.PHONY: budget-table record-flat $(addprefix shares-,$(FLAT_SESSIONS)) wires-SS wires-FF
 
 budget-table: $(addprefix shares-,$(FLAT_SESSIONS)) wires-SS wires-FF
 	python3 scripts/budget_table.py --shares $(SHARES) --out $(BUDGET_TABLE)
+
+FLAT_REPORTS := summary.txt setup_paths.txt hold_paths.txt setup_ends.txt hold_ends.txt boundary.txt \
+                check_setup.txt electrical.txt
+
+record-flat:
+	cp $(BUDGET_TABLE) $(FLAT)/summary.txt runs/flat/
+	for session in $(FLAT_SESSIONS); do \
+	  for report in $(FLAT_REPORTS); do cp $(FLAT)/$$session/$$report runs/flat/$$session/ || exit 1; done; \
+	done
 
 # the partition's own wire from each pin to the cell behind it, at SS and FF
 wires-SS wires-FF: wires-%:
