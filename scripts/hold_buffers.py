@@ -65,7 +65,19 @@ def parse(netlist, top):
     for master, name, connections in INSTANCE.findall(body):
         if master in ("module", "input", "output", "wire", "assign"):
             continue
-        instances[name.strip()] = (master, {pin: net.strip() for pin, net in PIN.findall(connections + ",")})
+        pins = {}
+        for pin, net in PIN.findall(connections + ","):
+            net = net.strip()
+            if net.startswith("{"):
+                # a bus pin joined to a concatenation of single bits, most significant first
+                bits = [bit.strip() for bit in net.strip("{}").split(",")]
+                if any(":" in bit for bit in bits):
+                    sys.exit(f"{name.strip()}.{pin}: part selects in a concatenation are not read")
+                for index, bit in enumerate(bits):
+                    pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
+            else:
+                pins[pin] = net
+        instances[name.strip()] = (master, pins)
     return ports, instances
 
 
@@ -81,7 +93,7 @@ def main():
     blocks = block_ports(args.lef)
     ports, instances = parse(args.netlist, args.top)
 
-    # Bus pins of a partition instance are connected bit by bit in the flow's netlists.
+    # Bus pins of a partition instance are connected bit by bit or by a concatenation.
     drivers, loads = {}, defaultdict(list)
     for name, direction in ports.items():
         if direction == "input":
@@ -93,7 +105,9 @@ def main():
             if not net or net.startswith("1'b"):
                 continue
             if master in blocks and not master.startswith(("fakeram",)):
-                direction = blocks[master].get(re.sub(r"\[\d+\]$", "", pin), "INPUT")
+                direction = blocks[master].get(pin, blocks[master].get(re.sub(r"\[\d+\]$", "", pin)))
+                if direction is None:
+                    sys.exit(f"{name}.{pin}: no such pin in the abstract of {master}")
                 is_output = direction == "OUTPUT"
             else:
                 is_output = pin in OUTPUT_PINS or (master.startswith("fakeram") and pin.startswith("rd_out"))
