@@ -10,7 +10,7 @@ SIGNOFF_JOBS ?= 4
 SO := build/so
 
 .PHONY: help cases check-cases model-test bench bench-starts reset-xcheck reset-xcheck-rtl reset-xcheck-netlist unit \
-        function-station function-core function ci signoff
+        function-station function-core function ci signoff power-split power-sustained
 
 help:
 	@echo "make ci                 what CI runs (model tests, cases, bench, mutants, partition flow, early sign-off)"
@@ -80,3 +80,18 @@ ci:
 # reset runs and the target checks. Several hours; the summary is build/signoff_all/summary.txt.
 signoff:
 	scripts/signoff_all.sh
+
+# Power of both levels by class, from the instance reports of their last whole sign-off
+power-split:
+	python3 scripts/power_split.py build/signoff/xf_station/power/instances.tsv --level xf_station --macro-mw 2.5
+	python3 scripts/power_split.py build/signoff/xf_core/power/instances.tsv --level xf_core
+
+# The partition's power over the workload's four integrations alone (cycles 8,408 to
+# 24,792 of the case), beside sign-off's figure over the whole run, whose start-up wait
+# leaves the chains and the accumulator port idle. An estimate, not a sign-off figure.
+POWER_WINDOW := build/so/power_window
+power-sustained:
+	mkdir -p $(POWER_WINDOW)
+	printf 'include = "signoff/xf_station.toml"\n\n[power]\nfrom_ns = 7950\nto_ns = 23300\n' > $(POWER_WINDOW)/xf_station.toml
+	signoff run $(POWER_WINDOW)/xf_station.toml --only power -j $(SIGNOFF_JOBS) --out $(POWER_WINDOW)/run
+	python3 scripts/power_split.py $(POWER_WINDOW)/run/power/instances.tsv --level xf_station --macro-mw 2.5
