@@ -81,3 +81,16 @@ output_ns = [0.0, 4.4]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Registers behind a clock gate keep their load condition, so they behave the same
+# without the gate. Where the gate's enable is that condition, its false arm is never
+# clocked.
+[[coverage.exclude]]
+module = "phase_nco"
+text = ["if (strobe) begin"]
+reason = "the rate's clock gate opens only with the strobe, so the rate is never clocked with the strobe low"
+
+[[coverage.exclude]]
+module = "station_regs"
+text = ["end else if (commit) begin"]
+reason = "the active group's clock gate opens only in reset or on a commit, so the group is never clocked out of reset without one"
