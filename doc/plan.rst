@@ -616,6 +616,17 @@ changed. With the partition at 13.6 mW we expect the core at about 112 mW.
 A compiled SRAM draws most of its power on accesses, unlike this model, so
 the saving at the SRAMs is an estimate and is likely smaller in silicon.
 
+The workload integrates in 16,384 of its 27,856 cycles (four one-frame
+integrations from cycle 8,408, after the start-up wait for the delay line), so
+its power is an average over a run that leaves the chains and the accumulator
+port idle for 41% of the time. With the gates in, the partition drew 13.6 mW
+over the whole workload and 17.9 mW over its integrations alone (run R17,
+``make power-sustained``). In sustained integration the lag chains' flops
+(4.3 mW), their clock branches (2.0 mW of clock buffers) and the multipliers
+and adders (4.2 mW of other logic) are what remains above the plan's 15 mW,
+and gating cannot reach them, since they work in every cycle. The goal that
+the specification sets is judged on the workload as a whole.
+
 Clock gates
 ~~~~~~~~~~~
 
