@@ -31,6 +31,8 @@ R15    xf_station sign-off    24,935       +21.1     0        +4.3   -        0 
 R15    xf_core    sign-off    11,754       +76.3     0        +6.0   -        0     2,790        `r15_make_signoff.rst`_
 R15    xf_station release     24,935       +21.1     0        +4.3   -        0     4,374        `r15_make_signoff.rst`_
 R15    xf_core    release     11,754       +76.3     0        +6.0   -        0     2,790        `r15_make_signoff.rst`_
+R17    xf_station sign-off    24,542       +28.2     0        +3.2   -        0     4,345        `r17_power.rst`_
+R17    xf_core    sign-off    11,745       +53.3     0        +4.2   -        0     2,786        `r17_power.rst`_
 ====== ========== =========== ============ ========= ======== ====== ======== ===== ============ ===========================
 
 R05 rows give flat timing (both levels' netlists with every copy's parasitics),
@@ -41,10 +43,14 @@ work (partial runs that renewed ``runs/signoff.csv``). R13 is the one ``make sig
 a clean checkout at 0ef6ffc that both levels' figures in the README come from; the top's
 row there failed only the record check, and its whole run was repeated on the same build
 as its release run, R14. R15 is the one ``make signoff`` from a clean checkout at the
-release commit 78d08e6 (tag ``v1.0``) that gave ``SIGNOFF PASS`` at both levels in one
+release commit 78d08e6 that gave ``SIGNOFF PASS`` at both levels in one
 run, with every step passing but the port budget table's open group; it repeated R13's
 layouts exactly, and the README's figures name it. Its release rows are
 ``signoff run --release`` on the same build.
+
+R17 rows are the whole sign-offs of release 1.1's layouts in a working build, with
+``--record``: clock gating for power took the partition from 19.28 to 13.61 mW and the
+core from 157.6 to 112.3 mW on the workload.
 
 Mutants, coverage and random starts are in `r09_mutants_coverage.rst`_. The four-state
 reset run on both levels' netlists is `r10_reset_netlist.rst`_, and the hand-off views
@@ -72,3 +78,4 @@ the figures of the last whole sign-off run of each level.
 .. _r14_release.rst: r14_release.rst
 .. _r15_make_signoff.rst: r15_make_signoff.rst
 .. _r16_handoff_sdc.rst: r16_handoff_sdc.rst
+.. _r17_power.rst: r17_power.rst
