@@ -1,7 +1,7 @@
 R15: make signoff at the release commit
 =======================================
 
-``make signoff`` ran once whole in a fresh clone at commit 78d08e6 (tag ``v1.0``),
+``make signoff`` ran once whole in a fresh clone at commit 78d08e6,
 with an empty ``build/`` and the thread counts pinned as in R13 (layout 8 threads for
 the partition and 4 for the top, sign-off ``-j 4`` for the partition and ``-j 11`` for
 the top, scan flush 8 and 3 jobs). It started at 01:22 UTC on 2026-12-21 and ended
