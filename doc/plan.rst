@@ -583,20 +583,20 @@ top of what its timing model gives, in the power and in the IR-drop figures.
 Release 1.0 drew 19.28 mW a partition and 157.6 mW for the core (run R15). We
 split each level's power by class from the instance report of that run:
 
-=============================== ========== ========== ====================
-Class                           Instances  mW (R15)   Expected after gating
-=============================== ========== ========== ====================
-SRAM model, delay line          1          2.99       0.31
-SRAM model, accumulator bank    1          2.99       0.66
-SRAM, 2.5 mW a macro added      2          5.00       5.00
-Flops, lag chains               4,905      2.58       2.58
-Flops, delay line               424        0.58       0.25
-Flops, other units              768        1.03       0.83
-Clock buffers                   156        1.48       1.35
-Other cells, fillers and taps   93,511     2.60       2.60
-Clock gates                     10         0.01       0.03
-Partition                                  19.28      13.6
-=============================== ========== ========== ====================
+=============================== ========== ========== ========== ==========
+Class                           Instances  mW (R15)   Expected   mW (R17)
+=============================== ========== ========== ========== ==========
+SRAM model, delay line          1          2.99       0.31       0.31
+SRAM model, accumulator bank    1          2.99       0.66       0.66
+SRAM, 2.5 mW a macro added      2          5.00       5.00       5.00
+Flops, lag chains               4,905      2.58       2.58       2.58
+Flops, delay line               424        0.58       0.25       0.28
+Flops, other units              768        1.03       0.83       0.83
+Clock buffers                   156        1.48       1.35       1.38
+Other cells, fillers and taps   93,511     2.60       2.60       2.55
+Clock gates                     11         0.01       0.03       0.01
+Partition                                  19.28      13.6       13.61
+=============================== ========== ========== ========== ==========
 
 The SRAM model charges 1.345 pJ on every clock transition, whatever ``ce_in``
 does, so an ungated macro costs 2.86 mW at 1.0625 GHz plus 0.13 mW leakage.
@@ -605,13 +605,14 @@ the delay line's in 6.3% (one write and one fetch every 32 cycles). The flops
 that hold their value most cycles are the delay line's two windows (268 flops,
 loaded at most once every 32 cycles), the shadow and active registers
 (135 flops in the netlist, loaded on a register write or a frame commit) and
-the rotator's rate (32 flops, once a frame). An ungated flop that holds its value costs
-about 1.2 uW, and one behind a closed gate almost nothing.
+the rotator's rate (32 flops, once a frame). An ungated flop that holds its
+value costs about 1.2 uW, and one behind a closed gate almost nothing.
 
 The top's own logic drew 3.42 mW in R15 (flops 1.75 mW, clock buffers
 1.20 mW, other logic 0.46 mW) beside its eight partitions at 154.2 mW. The
 top already gates its command, model and readout registers, and is not
-changed. With the partition at 13.6 mW we expect the core at about 112 mW.
+changed. With the partition at 13.6 mW we expect the core at about 112 mW,
+and run R17 measured 112.3 mW.
 
 A compiled SRAM draws most of its power on accesses, unlike this model, so
 the saving at the SRAMs is an estimate and is likely smaller in silicon.
