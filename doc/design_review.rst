@@ -358,8 +358,8 @@ cases were worked through and found sound: an SRAM access in the first cycle
 after reset, the first access after a frame strobe with a delay jump, the
 accumulator bank's read-modify-write of a dump meeting a readout read, scan
 shift with every gate open and the capture after it, and the enable timing of
-the SRAM gates. The rows below are the faults that were shown, and one that the
-first layout showed.
+the SRAM gates. The rows below are the faults that were shown, and two that the
+first layouts showed.
 
 .. list-table::
    :header-rows: 1
@@ -409,3 +409,17 @@ first layout showed.
        the macro's clock nearest to the nearest ungated register's (within
        10 ps at SS).
      - Partition layout and hold-buffer count, run R17.
+   * - DR-36
+     - Laid out against the new partition views, the top's timing-driven
+       placement drew the hub's reset register 49 um east, towards the
+       packetizer that it also releases, and two broadcast registers towards
+       their source, so the wires to the farthest copy's ``rst_n`` and
+       ``bc_in`` pins came to 247, 232 and 228 um against the 225 um that
+       the central inputs' budget was derived for.
+     - medium
+     - The 35 hub registers that drive all eight partitions are put at the
+       spine's centre after global placement, the broadcast registers of
+       each station 10 um apart by column, and held through the incremental
+       placement.
+     - Pin plan target (``make targets``), port budget table, runs R17 and
+       R18.

@@ -33,6 +33,7 @@ R15    xf_station release     24,935       +21.1     0        +4.3   -        0 
 R15    xf_core    release     11,754       +76.3     0        +6.0   -        0     2,790        `r15_make_signoff.rst`_
 R17    xf_station sign-off    24,542       +28.2     0        +3.2   -        0     4,345        `r17_power.rst`_
 R17    xf_core    sign-off    11,745       +53.3     0        +4.2   -        0     2,786        `r17_power.rst`_
+R17    xf_core    partial     11,745       +62.7     0        +5.8   -        0     2,772        `r17_power.rst`_
 ====== ========== =========== ============ ========= ======== ====== ======== ===== ============ ===========================
 
 R05 rows give flat timing (both levels' netlists with every copy's parasitics),
@@ -50,7 +51,8 @@ layouts exactly, and the README's figures name it. Its release rows are
 
 R17 rows are the whole sign-offs of release 1.1's layouts in a working build, with
 ``--record``: clock gating for power took the partition from 19.28 to 13.61 mW and the
-core from 157.6 to 112.3 mW on the workload.
+core from 157.6 to 112.2 mW on the workload. The partial row is the top laid out
+again with its hub registers at the spine's centre.
 
 Mutants, coverage and random starts are in `r09_mutants_coverage.rst`_. The four-state
 reset run on both levels' netlists is `r10_reset_netlist.rst`_, and the hand-off views

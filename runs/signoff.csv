@@ -1,17 +1,17 @@
 name,figure,value
 xf_core,bench_lag_products_per_cycle,640
-xf_core,cell_area_um2,2786.12
+xf_core,cell_area_um2,2771.64
 xf_core,core_area_um2,8386.88
 xf_core,die_area_um2,98996.6
 xf_core,excepted_endpoints,0
 xf_core,exceptions,2
-xf_core,hold_slack_ns,0.004243
+xf_core,hold_slack_ns,0.005848
 xf_core,period_ns,0.941
-xf_core,power_mw,112.284
-xf_core,setup_slack_ns,0.053309
+xf_core,power_mw,112.244
+xf_core,setup_slack_ns,0.062668
 xf_core,synth_cells,11745
 xf_core,timed_endpoints,23002
-xf_core,wire_length_um,171032
+xf_core,wire_length_um,177128
 xf_station,bench_lag_products_per_cycle,640
 xf_station,cell_area_um2,4345.32
 xf_station,core_area_um2,10279.2
