@@ -34,12 +34,12 @@ Partition                                  19.277                13.609
 Core class                      R15 cells  R15 mW     R17 cells  R17 mW
 =============================== ========== ========== ========== ==========
 Partitions                      8          154.217    8          108.876
-Flops                           5,336      1.747      5,336      1.762
-Clock buffers                   337        1.195      430   1.215
+Flops                           5,336      1.747      5,336      1.724
+Clock buffers                   337        1.195      308        1.094
 Clock gates                     26         0.010      26         0.010
-Hold buffers                    337        0.012      336   0.013
-Other cells, fillers and taps   41,791     0.460      40,994   0.409
-Core                                       157.642               112.284
+Hold buffers                    337        0.012      190        0.012
+Other cells, fillers and taps   41,791     0.460      41,487     0.529
+Core                                       157.642               112.244
 =============================== ========== ========== ========== ==========
 
 The SRAM model charges 1.345 pJ on every clock transition whatever ``ce_in`` does,
@@ -51,7 +51,7 @@ likely smaller in silicon. The window, shadow and rate registers saved 0.51 mW, 
 their leaf buffers a further 0.1 mW; the tree has 98 more buffers than before, since
 every gated group gets a branch of its own, and they cost less than they save.
 
-The top's RTL is unchanged. Its own logic moved from 3.42 to 3.41 mW with the new
+The top's RTL is unchanged. Its own logic moved from 3.42 to 3.37 mW with the new
 layout, and the core's figure follows the eight partitions.
 
 The workload integrates in 16,384 of its 27,856 cycles. Over its integrations alone
@@ -103,33 +103,46 @@ by ``scripts/hold_buffers.py`` on the final netlists, by the classes of run R12.
 Figure                              Partition   Partition   Top         Top
                                     R15         R17         R15         R17
 =================================== =========== =========== =========== ===========
-power at TT, workload (mW)          19.28       13.61       157.6       112.3
-setup WNS at SS (ps)                +21.1       +28.2       +76.3       +53.3
-hold WNS at FF (ps)                 +4.3        +3.2        +6.0        +4.2
-clock slew at a register, TT (ps)   59.9        31.9        31.0  25.1
-IR drop, worst rail                 0.26%       0.18%       1.50%       1.07%
-cell area (um2)                     4,374       4,345       2,790       2,786
+power at TT, workload (mW)          19.28       13.61       157.6       112.2
+setup WNS at SS (ps)                +21.1       +28.2       +76.3       +62.7
+hold WNS at FF (ps)                 +4.3        +3.2        +6.0        +5.8
+clock slew at a register, TT (ps)   59.9        31.9        31.0        32.3
+IR drop, worst rail                 0.26%       0.18%       1.50%       1.06%
+cell area (um2)                     4,374       4,345       2,790       2,772
 synthesized cells                   24,935      24,542      11,754      11,745
-hold buffers, scan link             0           2           27          70
+hold buffers, scan link             0           2           27          21
 hold buffers, scan port             13          13          17          17
-hold buffers, functional            632         454         291         242
-hold buffers, port                  2           6           2           7
-hold buffers, all                   647         475         337         336
+hold buffers, functional            632         454         291         150
+hold buffers, port                  2           6           2           2
+hold buffers, all                   647         475         337         190
 =================================== =========== =========== =========== ===========
 
 Flat timing of both levels (``make flat-core``): setup +22.7 ps at SS (R15 +13.0), hold
-+5.1 ps at FF (R15 +6.9), boundary skew 24.4 ps at SS and 19.8 ps at FF against 30
++5.2 ps at FF (R15 +6.9), boundary skew 22.0 ps at SS and 17.5 ps at FF against 30
 (R15 22.1 and 18.7). The port budget table passes in every group: the broadcast
-outputs' hold share, open since R13 at 47 to 48 ps against 48, now leaves 3 ps
-(station 0, ``bc_out[1]``), so its row left the pending list.
+outputs' hold share, open since R13 at 47 to 48 ps against 48, is now within it in
+every copy, so its row left the pending list.
 
 The partition's functional hold buffers fell by 178, mostly at the SRAM inputs, whose
 clock now comes within 10 ps of the neighbouring registers'. Its hold slack at FF fell
 by 1.1 ps, to +3.2 ps, on the sample input (``smp_data[0]`` to ``smp_q[0]``), whose
 input delay counts from the budgets' reference register and which no new gate touches. The top's RTL is
-unchanged, and its count moved only with the layout, which the new partition views
-changed: 43 more scan links between flops under different clock gates, 49 fewer
-functional ends.
+unchanged, and its count moved with the layout, which the new partition views and the
+hub registers' place (below) changed.
+
+The top's first layout of this run failed the pin plan target: timing-driven placement
+had drawn the hub's reset register from x = 182 um to 230 um, towards the packetizer
+that it also releases, and two broadcast registers towards their source station, so
+the wires to the farthest copy came to 247 um (``rst_n`` of ``u_station0``), 232 and
+228 um (``bc_in[15]`` and ``bc_in[10]`` of ``u_station4``) against the 225 um that the
+central inputs' budget was derived for (review row DR-36). The 35 hub registers that
+drive all eight partitions are now put at the spine's centre after global placement
+(``flow/xf_core/post_global_place.tcl``), and the longest pin wire against its budget
+is again a scan port's, 307 of 320 um. That layout also took the top's setup from
++53.3 to +62.7 ps, its hold from +4.2 to +5.8 ps and its hold buffers from 336 to 190;
+the figures above are its. Its record figures were renewed by
+``signoff run --record --only`` with the checks that give them (placement, routing,
+slack, power, IR drop and the timing checks), all of which passed.
 
 What was checked and what was not
 ---------------------------------
@@ -139,7 +152,7 @@ Both whole sign-offs ran on this build, with ``--record``, which renewed
 only on the pending row of its power goal: the row was read at the start of the run,
 and the goal was met (13.61 mW against 15.0). The top's passed every check but
 ``levels``, which failed because the partition's report said FAIL; its power goal was
-met at 112.28 mW against 125.0. The locked testbench passed its twelve runs on the RTL
+met at 112.28 mW against 125.0. That run was on the top's first layout. The locked testbench passed its twelve runs on the RTL
 and from random and all-ones starts, and both levels' gate simulations at sign-off.
 Mutants pass at 30 of 30 (control 18 of 20) in the partition and 26 of 30 (18 of 20)
 at the top, as in R15. Both scan flushes (54,112 flops on 36 chains), the four-state
