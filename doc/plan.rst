@@ -394,7 +394,12 @@ about the x axis keeps the x order of the pins, so one pin plan serves all
 eight copies. The spine (about 30 um) runs between the rows, with
 ``lane_ingress`` at the west end, ``bcast_hub``, the reset pipeline and
 ``model_engine`` at the centre, and ``cmd_parser`` and ``packetizer`` at the
-east end. The channels between partitions are 6 um wide and the strips at the
+east end. The hub's registers that drive all eight partitions (broadcast,
+frame strobe and swap, and the partitions' reset) are placed at the centre of
+the spine, the broadcast registers of each station 10 um apart by its column,
+and held there through the incremental placement, since timing-driven
+placement draws them towards their other loads. The channels between
+partitions are 6 um wide and the strips at the
 west and east ends 4 um. Rows that short get no tap cells, so they carry hard
 placement blockages and hold only power straps. No signal needs them, because
 every partition port faces the spine. All top pins lie within the spine's span
