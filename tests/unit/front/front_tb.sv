@@ -55,6 +55,7 @@ module front_tb;
   delay_line u_delay_line (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .smp           (smp_q),
     .strobe        (strobe_q),
     .swap          (swap_q),
@@ -79,6 +80,7 @@ module front_tb;
 
   phase_nco u_phase_nco (
     .clk          (clk),
+    .scan_en      (1'b0),
     .strobe       (z_strobe),
     .phase_shadow (phase_shadow),
     .rate_shadow  (rate_shadow),
@@ -110,6 +112,7 @@ module front_tb;
 
   phase_nco u_sweep_nco (
     .clk          (clk),
+    .scan_en      (1'b0),
     .strobe       (sweep_strobe),
     .phase_shadow (sweep_phase),
     .rate_shadow  (32'h0123_4567),

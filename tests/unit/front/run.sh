@@ -8,7 +8,7 @@ mkdir -p $out
 
 verilator --binary --timing -j 4 \
   --top-module front_tb --Mdir $out/obj -o front_tb \
-  rtl/xf_pkg.sv rtl/sram_256x64.sv tb/cells/fakeram_256x64.sv \
+  rtl/xf_pkg.sv rtl/clock_gate.sv tb/cells/ICGx1_ASAP7_75t_R.sv rtl/sram_256x64.sv tb/cells/fakeram_256x64.sv \
   rtl/delay_line.sv rtl/frac_interp.sv rtl/phase_nco.sv rtl/fringe_rotator.sv \
   tests/unit/front/front_tb.sv
 
