@@ -123,6 +123,15 @@ Flat timing of both levels (``make flat-core``): setup +22.7 ps at SS (R15 +13.0
 outputs' hold share, open since R13 at 47 to 48 ps against 48, is now within it in
 every copy, so its row left the pending list.
 
+Two classes rose in the partition. The two scan-link buffers sit on links from a lag
+chain's dump register (behind its dump gate) to flops of the accumulator bank
+(``pair[4]`` behind the bank's data gate, ``first_dump`` on the free tree), which the
+leaf order could not keep under one gate. The four more port buffers are on
+register-bus inputs (``reg_wdata[26]``, ``reg_wdata[28]``, ``reg_addr[7]``), whose
+hold is counted from the budgets' reference register and moved with the new tree (the
+partition's latency at SS rose from 196 to 208 ps with the new branches); we did not
+read those paths one by one.
+
 The partition's functional hold buffers fell by 178, mostly at the SRAM inputs, whose
 clock now comes within 10 ps of the neighbouring registers'. Its hold slack at FF fell
 by 1.1 ps, to +3.2 ps, on the sample input (``smp_data[0]`` to ``smp_q[0]``), whose
