@@ -34,6 +34,10 @@ R15    xf_core    release     11,754       +76.3     0        +6.0   -        0 
 R17    xf_station sign-off    24,542       +28.2     0        +3.2   -        0     4,345        `r17_power.rst`_
 R17    xf_core    sign-off    11,745       +53.3     0        +4.2   -        0     2,786        `r17_power.rst`_
 R17    xf_core    partial     11,745       +62.7     0        +5.8   -        0     2,772        `r17_power.rst`_
+R18    xf_station sign-off    24,542       +28.2     0        +3.2   -        0     4,345        `r18_release.rst`_
+R18    xf_core    sign-off    11,745       +62.7     0        +5.8   -        0     2,772        `r18_release.rst`_
+R18    xf_station release     24,542       +28.2     0        +3.2   -        0     4,345        `r18_release.rst`_
+R18    xf_core    release     11,745       +62.7     0        +5.8   -        0     2,772        `r18_release.rst`_
 ====== ========== =========== ============ ========= ======== ====== ======== ===== ============ ===========================
 
 R05 rows give flat timing (both levels' netlists with every copy's parasitics),
@@ -52,7 +56,10 @@ layouts exactly, and the README's figures name it. Its release rows are
 R17 rows are the whole sign-offs of release 1.1's layouts in a working build, with
 ``--record``: clock gating for power took the partition from 19.28 to 13.61 mW and the
 core from 157.6 to 112.2 mW on the workload. The partial row is the top laid out
-again with its hub registers at the spine's centre.
+again with its hub registers at the spine's centre. R18 is the one ``make signoff`` from
+a clean checkout at 714c69a, the commit of release 1.1, which gave ``SIGNOFF PASS`` at
+both levels with every step passing and repeated R17's layouts exactly; the README's
+figures name it. Its release rows are ``signoff run --release`` on the same build.
 
 Mutants, coverage and random starts are in `r09_mutants_coverage.rst`_. The four-state
 reset run on both levels' netlists is `r10_reset_netlist.rst`_, and the hand-off views
@@ -81,3 +88,4 @@ the figures of the last whole sign-off run of each level.
 .. _r15_make_signoff.rst: r15_make_signoff.rst
 .. _r16_handoff_sdc.rst: r16_handoff_sdc.rst
 .. _r17_power.rst: r17_power.rst
+.. _r18_release.rst: r18_release.rst

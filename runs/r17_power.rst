@@ -5,8 +5,9 @@ Release 1.0 drew 19.28 mW a partition and 157.6 mW for the core on the workload 
 (run R15), against the plan's 15 mW a partition. The specification's limits now carry
 goals of 15.0 mW for the partition and 125.0 mW for the core. This run gated both SRAM
 clocks and five register groups of the partition, rebuilt both levels to GDS in a
-working build at commit 2769246 (the layouts' inputs are those of every later commit of
-this release), and ran both whole sign-offs with ``--record``.
+working build, and ran both whole sign-offs with ``--record``. The partition's layout
+inputs are those of commit 2769246 and the top's final ones those of 450cd63; neither
+changed up to the release commit.
 
 Breakdown
 ---------
