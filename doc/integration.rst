@@ -8,18 +8,20 @@ station partitions (``xf_station``) sit in two rows on a horizontal spine that
 holds the top logic. Station lanes and the clock enter on the west edge, and
 the command and result streams use the east edge.
 
-Both levels are signed off in one run: run R15, ``make signoff`` from a clean
-checkout at the release commit 78d08e6 (tag ``v1.0``), built both to GDS and gave
-``SIGNOFF PASS`` at both levels, with flat timing of both levels together clean. R15
-repeated the layouts of run R13 (a clean checkout at 0ef6ffc) exactly: the same final
-netlists, DEF and parasitics, and byte-identical flat timing reports. The figures
-below cite R13, where they were first taken; R15 gives the same. Each figure stands
-in a table with the run that made it.
+Both levels are signed off in one run: run R18, ``make signoff`` from a clean
+checkout at the commit of release 1.1 (714c69a), built both to GDS and gave
+``SIGNOFF PASS`` at both levels, with flat timing of both levels together clean.
+Release 1.1 gates both SRAM clocks and five register groups of each partition for
+power and puts the top's hub registers at the spine's centre; it changes nothing at
+the ports. Figures that follow from the layouts cite
+R18, which repeated the working build of run R17; the figures of release 1.0 (runs
+R13 and R15, commit 78d08e6) are given where they still hold. Each figure stands in a
+table with the run that made it.
 
 .. figure:: images/xf_core_routed.png
    :width: 360
 
-   The routed core (run R13). Stations 0 to 3 lie above the spine and 4 to 7
+   The routed core (run R18). Stations 0 to 3 lie above the spine and 4 to 7
    below it, with the M8 and M9 straps over all.
 
 Placing the core
@@ -33,7 +35,7 @@ Placing the core
      - Source
    * - Core outline
      - 290.304 x 341.01 um (98,997 um2)
-     - frozen (the plan, section Sizing), area from run R13
+     - frozen (the plan, section Sizing), area from run R18
    * - Partition outline
      - 66.096 x 155.52 um, eight copies
      - frozen, the plan, section Sizing
@@ -47,8 +49,8 @@ Placing the core
      - 3.888 um
      - the plan, section Sizing
    * - Cells
-     - 226,586, with 16 SRAM macros
-     - run R13 (final netlists, fillers and taps not counted)
+     - 223,650, with 16 SRAM macros
+     - run R18 (final netlists, fillers and taps not counted)
 
 The outline no longer follows synthesis, and sign-off holds the die area under
 99,000 um2.
@@ -220,33 +222,33 @@ behind it.
      -
      - specification
    * - ``clk`` pin to the core's port registers, mean (sign-off)
-     - 332 ps
-     - 199 ps
-     - R13
+     - 353 ps
+     - 215 ps
+     - R18
    * - ``clk`` pin to the spine registers at the partition ports
-     - 345 to 356 ps
-     - 204 to 212 ps
-     - R13, flat
+     - 365 to 377 ps
+     - 222 to 230 ps
+     - R18, flat
    * - ``clk`` pin to the partitions' port registers
-     - 333 to 365 ps
-     - 207 to 226 ps
-     - R13, flat
+     - 367 to 393 ps
+     - 228 to 242 ps
+     - R18, flat
    * - ``clk`` pin to the partitions' clock pins
-     - 150 to 158 ps
-     - 95 to 102 ps
-     - R13, flat
+     - 167 to 176 ps
+     - 104 to 108 ps
+     - R18, flat
    * - Skew of the core's tree
-     - 16.7 ps
+     - 18.0 ps
      -
-     - R13
+     - R18
    * - Spread of the core's port registers about their mean
-     - 4.6 ps
+     - 5.4 ps
      -
-     - R13
+     - R18
    * - Clock slew at the registers, typical corner
-     - 31.0 ps
+     - 32.3 ps
      -
-     - R13
+     - R18
 
 The flat figures are late arrivals with the 5% derate, from the boundary
 reports of flat timing. Setup and hold also carry 5% derates on cells and nets,
@@ -314,22 +316,22 @@ its tree, it must add the lockup latch.
    * - 4s, 4s+2 and 4s+3, s = 0 to 7
      - 1,524 each
      - the bits shifted in
-     - R13
+     - R18
    * - 4s+1
      - 1,525 each
      - their complement
-     - R13
+     - R18
    * - 32 to 35
      - 1,334 each
      - the bits shifted in
-     - R13
+     - R18
    * - all 36
      - 54,112 (48,776 in the partitions, 5,336 in the top)
      -
-     - R13
+     - R18
 
 The lengths are those that the scan shift simulation traced in the routed
-netlists of run R13, the partition's alone and the whole core's. Both flushed
+netlists of run R18, the partition's alone and the whole core's. Both flushed
 all chains with no wrong bit. Once the clock tree stands, each chain takes its
 flops leaf by leaf, so the order of the flops on a chain follows the tree, not
 the placement. A full load takes 1,525 shift cycles,
@@ -394,32 +396,39 @@ under each M9 strap, and drop to the partitions' M6 supply pins.
      - Value
      - Run
    * - Core, workload, typical corner (0.7 V)
-     - 157.6 mW
-     - R13
+     - 112.2 mW
+     - R18
    * - One partition
-     - 19.28 mW
-     - R13
+     - 13.61 mW
+     - R18
    * - The two SRAMs of one partition, an estimate
-     - 11.0 mW
-     - R13
-   * - The top's logic alone (157.6 mW less 8 x 19.28 mW)
+     - 5.97 mW
+     - R18
+   * - The top's logic alone (112.2 mW less 8 x 13.61 mW)
      - 3.4 mW
-     - R13
-   * - Current per rail (157.6 mW at 0.7 V)
-     - 225 mA
-     - R13
+     - R18
+   * - Current per rail (112.2 mW at 0.7 V)
+     - 160 mA
+     - R18
    * - Mean current per VDD bump, 42 bumps
-     - 5.4 mA
-     - R13
+     - 3.8 mA
+     - R18
    * - Mean current per VSS bump, 30 bumps
-     - 7.5 mA
-     - R13
+     - 5.3 mA
+     - R18
    * - Sixteen cores
-     - 2.52 W, 3.60 A per rail
-     - R13
+     - 1.80 W, 2.57 A per rail
+     - R18
+   * - One partition over the workload's integrations alone, an estimate
+     - 17.95 mW
+     - R17, ``make power-sustained``
 
-Power comes from the activity of the testbench's sustained workload run,
-without glitch power.
+Power comes from the activity of the testbench's workload run, without glitch
+power. The workload integrates in 16,384 of its 27,856 cycles, and the
+partition's power over its integrations alone is given for a chip budget that
+assumes sustained integration. Release 1.0 drew 19.28 mW a partition and
+157.6 mW for the core (run R15); release 1.1 gates both SRAM clocks and five
+register groups of each partition.
 
 .. list-table::
    :header-rows: 1
@@ -429,27 +438,27 @@ without glitch power.
      - Limit
      - Run
    * - Partition, worst rail
-     - 0.26%
+     - 0.18%
      - 0.75%
-     - R13
+     - R18
    * - Top, worst rail
-     - 1.50%
+     - 1.06%
      - 2.25%
-     - R13
+     - R18
    * - Both levels, VDD
-     - 1.66%
+     - 1.18%
      - 3%
-     - target check on R13
+     - target check on R18
    * - Both levels, VSS
-     - 1.76%
+     - 1.24%
      - 3%
-     - target check on R13
+     - target check on R18
    * - Left of the 3%, VDD
-     - 1.34% (9.4 mV)
+     - 1.82% (12.8 mV)
      -
      - from the row above
    * - Left of the 3%, VSS
-     - 1.24% (8.7 mV)
+     - 1.76% (12.3 mV)
      -
      - from the row above
 
@@ -464,7 +473,8 @@ Views
 
 ``make handoff`` writes the views of both levels into ``build/handoff/`` from the
 final databases, with a manifest of every file, its checksum, the commit and the
-run, and reads them back in a fresh timer session (runs R11 and R16 give the read-back).
+run, and reads them back in a fresh timer session. For release 1.1 (run R18) every pin
+matched at both levels and every timed session read back within 0.1 ps of sign-off.
 Each level comes with its GDS (the core's with the partitions merged), abstract LEF,
 Liberty at SS, TT and FF, final netlist, SPEF and the SDC of both modes; the core's
 netlist has the partition's beside it.
@@ -509,35 +519,35 @@ are in the last two rows.
      - Boundary skew
      - Run
    * - flat, func, SS
-     - +13.0 ps
-     - +18.5 ps
-     - 22.1 ps
-     - R13
+     - +22.7 ps
+     - +30.6 ps
+     - 22.0 ps
+     - R18
    * - flat, func, FF
-     - +244.3 ps
-     - +6.9 ps
-     - 18.7 ps
-     - R13
+     - +246.5 ps
+     - +5.2 ps
+     - 17.5 ps
+     - R18
    * - flat, shift, SS
-     - +5,597.0 ps
-     - +18.5 ps
-     - 22.1 ps
-     - R13
+     - +5,563.7 ps
+     - +30.6 ps
+     - 22.0 ps
+     - R18
    * - flat, shift, FF
-     - +5,773.3 ps
-     - +6.9 ps
-     - 18.7 ps
-     - R13
+     - +5,768.0 ps
+     - +5.2 ps
+     - 17.5 ps
+     - R18
    * - top, with the partition's views
-     - +76.3 ps
-     - +6.0 ps
+     - +62.7 ps
+     - +5.8 ps
      -
-     - R13, R14
+     - R18
    * - partition
-     - +21.1 ps
-     - +4.3 ps
+     - +28.2 ps
+     - +3.2 ps
      -
-     - R13
+     - R18
 
 Flat timing reads the flow's own extraction, which read the top's worst path 6.3 ps
 slower than the sign-off's; the hand-off SPEF is the sign-off's.
@@ -566,23 +576,23 @@ flat timing derate it by 10% at SS and FF, and its power comes from the same
 view. These figures rest on it and are estimates:
 
 - any slack above on a path into or out of an SRAM
-- the SRAM power, 11.0 mW a partition and about 88 mW of the core's 157.6 mW
-  (run R13)
+- the SRAM power, 5.97 mW a partition and about 48 mW of the core's
+  112.2 mW (run R18); the model charges every clock edge, so the saving
+  that gating its clock gave is likely smaller with a compiled SRAM, which
+  draws most of its power on accesses
 - the current per rail and per bump, and both levels' IR drop, which follow
   from that power
 
 Weak points
 -----------
 
-- Hold margins are thin: +4.3 ps in the partition and +6.0 ps at the top at
-  sign-off, +6.9 ps in flat timing (run R13).
+- Hold margins are thin: +3.2 ps in the partition and +5.8 ps at the top at
+  sign-off, +5.2 ps in flat timing (run R18).
 - The top's closest setup path is in the model engine; it moved between +6 and
   +20 ps over the layouts of the closure work (run R12).
-- The partition's clock slew at one register is 59.9 ps against the 60 ps limit
-  at the typical corner (run R13).
-- The port budget table counts the broadcast outputs' hold share at 47 to 48 ps
-  against a 48 ps floor in six copies; the partition's own constraints give the
-  same pins +15 ps (run R13, open in the sign-off configuration's pending list).
+- Over the workload's integrations alone a partition draws 17.95 mW, above the
+  plan's 15 mW (run R17). Budget the chip's supply for that figure if the
+  correlator integrates without pause.
 - The partition's scan budget (680 ps on each side) rests on the routed top's
   measured scan nets, about 0.5 ps per um; a top rebuilt with slower scan nets
   needs it checked again.
