@@ -57,6 +57,7 @@ reset-xcheck-rtl:
 reset-xcheck-netlist:
 	$(XCHECK) netlist
 
+# unit benches; the front end's also runs the phase bench on a faulty copy, which must fail
 unit:
 	tests/unit/front/run.sh
 	tests/unit/station/run.sh

@@ -23,4 +23,34 @@ for run in "+test=random +seed=1" "+test=random +seed=2" "+test=jumps +seed=3" "
     status=1
   fi
 done
+
+# The phase accumulator alone, checked in every cycle near the index steps
+verilator --binary --timing -j 4 \
+  --top-module nco_tb --Mdir $out/nco -o nco_tb \
+  rtl/clock_gate.sv tb/cells/ICGx1_ASAP7_75t_R.sv rtl/phase_nco.sv tests/unit/front/nco_tb.sv > $out/nco.build.log 2>&1 || { tail -n 20 $out/nco.build.log; echo "FAIL  nco bench build"; exit 1; }
+# The same bench on a copy with bit 3 of the phase sum inverted must fail, or the bench proves nothing
+mkdir -p $out/nco_bad
+sed 's/phase <= phase + rate;/phase <= (phase + rate) ^ 32'"'"'h8;/' rtl/phase_nco.sv > $out/nco_bad/phase_nco.sv
+grep -q "32'h8" $out/nco_bad/phase_nco.sv
+verilator --binary --timing -j 4 \
+  --top-module nco_tb --Mdir $out/nco_bad/obj -o nco_tb \
+  rtl/clock_gate.sv tb/cells/ICGx1_ASAP7_75t_R.sv $out/nco_bad/phase_nco.sv tests/unit/front/nco_tb.sv > $out/nco_bad.build.log 2>&1 || { tail -n 20 $out/nco_bad.build.log; echo "FAIL  nco bench build on the faulty copy"; exit 1; }
+for seed in 1 2; do
+  log=$out/nco_seed-$seed.log
+  $out/nco/nco_tb +seed=$seed > $log 2>&1 || true
+  if grep -q "^BENCH PASS$" $log && ! grep -q -e "BENCH FAIL" -e "%Error" -e "FAIL " $log; then
+    echo "pass  nco +seed=$seed"
+  else
+    echo "FAIL  nco +seed=$seed  ($log)"
+    status=1
+  fi
+  log=$out/nco_bad_seed-$seed.log
+  $out/nco_bad/obj/nco_tb +seed=$seed > $log 2>&1 || true
+  if grep -q "^BENCH FAIL" $log && grep -q "^FAIL phase_index" $log; then
+    echo "pass  nco +seed=$seed on the faulty copy: fails as it must"
+  else
+    echo "FAIL  nco +seed=$seed on the faulty copy: not detected  ($log)"
+    status=1
+  fi
+done
 exit $status

@@ -115,10 +115,12 @@ Weak points, each with its record in `runs/`:
   shift-mode setup at SS is left out of the read-back (R16).
 - SRAM timing and power come from a typical-only model and are estimates.
 - Mutants at the top pass at 26 of 30 (control 18 of 20); the survivors are
-  explained in R09, but one that is new with release 1.1 (bit 3 of the phase
+  explained in R09, and one that is new with release 1.1 (bit 3 of the phase
   sum in `phase_nco`, which can shift the rotator's phase index for a cycle
-  near a step) is explained in R18 and has no test, since the testbench is
-  locked for this release.
+  near a step) in R18. The testbench is locked, so the sign-off's mutant run
+  still counts it as a survivor; the phase accumulator's unit bench
+  (`make unit`, in CI) now checks the index in every cycle near all 64 steps
+  and fails on a copy with that fault (R19).
 
 ## Using the repository
 
@@ -129,12 +131,13 @@ everything that names them lives in `tools/`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, case check, bench, coverage and mutants at both levels, partition flow with its checks, equivalence, early sign-off |
+| `make ci` | the test command: model tests, case check, unit benches, bench, coverage and mutants at both levels, partition flow with its checks, equivalence, early sign-off |
 | `make signoff` | both levels from a clean checkout to GDS, both whole sign-offs, flat timing with boundary skew, the port budget table, both scan flushes, random starts, reset runs and targets; summary in `build/signoff_all/summary.txt` |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, and SDC for each mode and corner that loads without the sign-off tool), a manifest, and their read-back against sign-off |
 | `make bench`, `make bench-starts` | the twelve testbench runs on the RTL, from reset and from random and all-ones states |
 | `make reset-xcheck` | four-state runs on the RTL and both synthesized netlists: no control unknown after reset |
 | `make cases` | write `tests/cases/` again from the reference model |
+| `make unit` | the unit benches of the front end (with the phase accumulator's bench and its run on a faulty copy, which must fail), the partition and the top's units |
 | `make final-station`, `make views-station` | the partition to GDS and its views |
 | `make core`, `make flat-core` | the top to GDS, and flat timing of both levels |
 | `make budget-table`, `make record-flat` | the port budget table in `build/flat/`, and the copy of it and of the flat timing reports into `runs/flat/` for a run record |
