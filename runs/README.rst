@@ -38,6 +38,8 @@ R18    xf_station sign-off    24,542       +28.2     0        +3.2   -        0 
 R18    xf_core    sign-off    11,745       +62.7     0        +5.8   -        0     2,772        `r18_release.rst`_
 R18    xf_station release     24,542       +28.2     0        +3.2   -        0     4,345        `r18_release.rst`_
 R18    xf_core    release     11,745       +62.7     0        +5.8   -        0     2,772        `r18_release.rst`_
+R19    xf_station sign-off    24,935       +21.1     0        +4.3   -        0     4,374        `r19_checks.rst`_
+R19    xf_core    sign-off    11,754       +76.3     0        +6.0   -        0     2,790        `r19_checks.rst`_
 ====== ========== =========== ============ ========= ======== ====== ======== ===== ============ ===========================
 
 R05 rows give flat timing (both levels' netlists with every copy's parasitics),
@@ -60,6 +62,11 @@ again with its hub registers at the spine's centre. R18 is the one ``make signof
 a clean checkout at 714c69a, the commit of release 1.1, which gave ``SIGNOFF PASS`` at
 both levels with every step passing and repeated R17's layouts exactly; the README's
 figures name it. Its release rows are ``signoff run --release`` on the same build.
+
+R19 is ``make signoff`` once more from a clean checkout at 78d08e6, the commit of
+release 1.0: both levels gave ``SIGNOFF PASS`` with R15's layouts, checksums and
+figures, so release 1.0 still builds from its commit. The same record gives the phase
+accumulator's unit bench, which covers the top's mutant survivor of release 1.1.
 
 Mutants, coverage and random starts are in `r09_mutants_coverage.rst`_. The four-state
 reset run on both levels' netlists is `r10_reset_netlist.rst`_, and the hand-off views
@@ -89,3 +96,4 @@ the figures of the last whole sign-off run of each level.
 .. _r16_handoff_sdc.rst: r16_handoff_sdc.rst
 .. _r17_power.rst: r17_power.rst
 .. _r18_release.rst: r18_release.rst
+.. _r19_checks.rst: r19_checks.rst

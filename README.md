@@ -65,8 +65,9 @@ layouts, gave the same figures.
 
 Release 1.0 was signed off by one `make signoff` from a clean checkout at
 78d08e6 and `signoff run --release` at both levels on that build (R15); its
-port budget table had one group open. Its partition, built again from that
-commit in a fresh clone during R17, gave the same final DEF and netlist.
+port budget table had one group open. Built again whole from that commit in
+a fresh clone (R19), it gave `SIGNOFF PASS` at both levels with the same final
+netlists, DEF, SPEF and figures.
 Release 1.1 gates both SRAM clocks and five register groups of the partition
 for power, puts the top's hub registers at the spine's centre, and changes
 nothing at the ports: one `make signoff` from a clean checkout at 714c69a,
