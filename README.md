@@ -32,7 +32,9 @@ against 125.0. `signoff/pending` holds no row.
 All figures are from run R18, `make signoff` at commit 714c69a (records in
 `runs/`, sign-off excerpts in `runs/signoff_*.txt`, flat timing reports and
 the budget table in `runs/flat/`). Run R17, the working build of the same
-layouts, gave the same figures.
+layouts, gave the same figures. Commits after 714c69a change no RTL, constraint,
+layout or sign-off file: they mend and extend the unit benches (a8bbc91,
+bb7f7ac), add them to CI, and add run records and notes.
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
