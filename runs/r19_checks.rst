@@ -62,7 +62,8 @@ fail. At commit bb7f7ac both seeds passed on the RTL, and on the faulty copy see
 reported 45,165 mismatches, the first in frame 0 at cycle 539 of the frame (index 0
 where 3f was due, at a slow rising crossing of the step at 0). ``make unit`` runs every unit bench and is now a
 step of ``make ci``; CI passed at bb7f7ac in a fresh clone with an empty ``HOME``,
-9 steps in 18 minutes (the unit step 113 s).
+9 steps in 18 minutes (the unit step 113 s), and again at 5600048, the last
+commit of this record's work, in 16 minutes.
 
 The partition's timing views, one corner a session
 --------------------------------------------------
