@@ -10,7 +10,8 @@ SIGNOFF_JOBS ?= 4
 SO := build/so
 
 .PHONY: help cases check-cases model-test bench bench-starts reset-xcheck reset-xcheck-rtl reset-xcheck-netlist unit \
-        function-station function-core function ci signoff power-split power-sustained
+        function-station function-core function ci signoff power-split power-sustained \
+        record-checksums check-checksums
 
 help:
 	@echo "make ci                 what CI runs (model tests, cases, bench, mutants, partition flow, early sign-off)"
@@ -81,6 +82,17 @@ ci:
 # reset runs and the target checks. Several hours; the summary is build/signoff_all/summary.txt.
 signoff:
 	scripts/signoff_all.sh
+
+# Checksums of the files that both levels' sign-off reads: record-checksums writes them for a
+# run record (RUN names the run), check-checksums compares a rebuild with the record.
+CHECKSUMS := runs/checksums.txt
+RUN ?= unnamed
+
+record-checksums:
+	python3 scripts/checksums.py --write $(CHECKSUMS) --run $(RUN)
+
+check-checksums:
+	python3 scripts/checksums.py --check $(CHECKSUMS)
 
 # Power of both levels by class, from the instance reports of their last whole sign-off
 power-split:
