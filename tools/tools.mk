@@ -24,6 +24,10 @@ EQUIV_RUN = python3 $(TOOLS_DIR)/equiv.py
 
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) --version
 
+# two-state builds of the benches and the scan flush, with Verilator's options: the
+# simulator's own command, which the scripts take from SIM_COMPILE
+export SIM_COMPILE := $(SIM) verilate
+
 # four-state simulation of the whole core, for the reset check
 SIM_FOUR_STATE = $(SIM) sim --threads 4
 
