@@ -7,6 +7,7 @@ import hashlib
 import os
 import random
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -272,6 +273,8 @@ def main():
     for netlist in args.block:
         block = parse(netlist)
         blocks[block["name"]] = block
+    if not os.environ.get("SIM_COMPILE"):
+        sys.exit("set SIM_COMPILE to the simulator command for two-state builds, or run through make")
     module = parse(args.netlist, args.top, blocks)
     chains = trace(module, args.chains, blocks)
     for index, (chain, parity, through) in enumerate(chains):
@@ -303,7 +306,8 @@ def main():
     build = out / "obj"
     sources = [out / "scan_tb.sv", netlist.resolve(), *(Path(block).resolve() for block in block_netlists), models,
                ROOT / "tb/cells/ICGx1_ASAP7_75t_R.sv", ROOT / "tb/cells/fakeram_256x64.sv"]
-    key = hashlib.sha256(b"".join(Path(path).read_bytes() for path in sources)).hexdigest()
+    key = hashlib.sha256(os.environ["SIM_COMPILE"].encode()
+                         + b"".join(Path(path).read_bytes() for path in sources)).hexdigest()
     stamp = build / "sources.sha256"
     if stamp.exists() and stamp.read_text() == key and (build / "scan_tb").exists():
         print("bench unchanged, not built again")
@@ -323,7 +327,7 @@ def main():
 
 def compile_bench(build, sources, jobs, out):
     shutil.rmtree(build, ignore_errors=True)
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique",
+    command = [*shlex.split(os.environ["SIM_COMPILE"]), "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique",
                "--top-module", "scan_tb", "-j", jobs, "--Mdir", str(build), "-o", "scan_tb", *map(str, sources)]
     compiled = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     (out / "build.log").write_text(compiled.stdout)

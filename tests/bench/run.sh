@@ -36,11 +36,12 @@ case "$start" in
     ;;
 esac
 
+compile=${SIM_COMPILE:?set SIM_COMPILE to the simulator command for two-state builds, or run through make}
 # packages first, then the rest of the RTL, the cell models and the bench
 rtl=${RTL_DIR:-rtl}
 files="$(ls "$rtl"/*_pkg.sv) $(ls "$rtl"/*.sv | grep -v '_pkg\.sv$') $(ls tb/cells/*.sv) tb/xf_core_tb.sv"
 
-if ! verilator --binary --timing --assert -Wno-fatal --timescale 1ns/1ps $build_options \
+if ! $compile --binary --timing --assert -Wno-fatal --timescale 1ns/1ps $build_options \
     --top-module xf_core_tb --Mdir "$obj" --build-jobs 4 -o xf_core_tb \
     $files > "$out/build.log" 2>&1; then
   tail -n 40 "$out/build.log"

@@ -3,10 +3,11 @@
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
+compile=${SIM_COMPILE:?set SIM_COMPILE to the simulator command for two-state builds, or run through make}
 out=build/front
 mkdir -p $out
 
-verilator --binary --timing -j 4 \
+$compile --binary --timing -j 4 \
   --top-module front_tb --Mdir $out/obj -o front_tb \
   rtl/xf_pkg.sv rtl/clock_gate.sv tb/cells/ICGx1_ASAP7_75t_R.sv rtl/sram_256x64.sv tb/cells/fakeram_256x64.sv \
   rtl/delay_line.sv rtl/frac_interp.sv rtl/phase_nco.sv rtl/fringe_rotator.sv \
@@ -25,14 +26,14 @@ for run in "+test=random +seed=1" "+test=random +seed=2" "+test=jumps +seed=3" "
 done
 
 # The phase accumulator alone, checked in every cycle near the index steps
-verilator --binary --timing -j 4 \
+$compile --binary --timing -j 4 \
   --top-module nco_tb --Mdir $out/nco -o nco_tb \
   rtl/clock_gate.sv tb/cells/ICGx1_ASAP7_75t_R.sv rtl/phase_nco.sv tests/unit/front/nco_tb.sv > $out/nco.build.log 2>&1 || { tail -n 20 $out/nco.build.log; echo "FAIL  nco bench build"; exit 1; }
 # The same bench on a copy with bit 3 of the phase sum inverted must fail, or the bench proves nothing
 mkdir -p $out/nco_bad
 sed 's/phase <= phase + rate;/phase <= (phase + rate) ^ 32'"'"'h8;/' rtl/phase_nco.sv > $out/nco_bad/phase_nco.sv
 grep -q "32'h8" $out/nco_bad/phase_nco.sv
-verilator --binary --timing -j 4 \
+$compile --binary --timing -j 4 \
   --top-module nco_tb --Mdir $out/nco_bad/obj -o nco_tb \
   rtl/clock_gate.sv tb/cells/ICGx1_ASAP7_75t_R.sv $out/nco_bad/phase_nco.sv tests/unit/front/nco_tb.sv > $out/nco_bad.build.log 2>&1 || { tail -n 20 $out/nco_bad.build.log; echo "FAIL  nco bench build on the faulty copy"; exit 1; }
 for seed in 1 2; do

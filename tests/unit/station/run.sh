@@ -8,10 +8,11 @@ cd "$root"
 out=build/station/unit
 mkdir -p "$out"
 
+compile=${SIM_COMPILE:?set SIM_COMPILE to the simulator command for two-state builds, or run through make}
 names=${*:-groups restart reset}
 files="$(ls rtl/*_pkg.sv) $(ls rtl/*.sv | grep -v '_pkg\.sv$') $(ls tb/cells/*.sv) tests/unit/station/station_tb.sv"
 
-if ! verilator --binary --timing --assert -Wno-fatal --timescale 1ns/1ps \
+if ! $compile --binary --timing --assert -Wno-fatal --timescale 1ns/1ps \
     --top-module station_tb --Mdir "$out/obj" --build-jobs 4 -o station_tb \
     $files > "$out/build.log" 2>&1; then
   tail -n 40 "$out/build.log"

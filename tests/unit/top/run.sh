@@ -8,13 +8,14 @@ cd "$root"
 out=build/top/unit
 mkdir -p "$out"
 
+compile=${SIM_COMPILE:?set SIM_COMPILE to the simulator command for two-state builds, or run through make}
 names=${*:-cmd_parser model_engine run_control packetizer}
 files="$(ls rtl/*_pkg.sv) $(ls rtl/*.sv | grep -v '_pkg\.sv$') $(ls tb/cells/*.sv)"
 
 failed=0
 for name in $names; do
   log="$out/$name.log"
-  if ! verilator --binary --timing --assert -Wno-fatal --timescale 1ns/1ps \
+  if ! $compile --binary --timing --assert -Wno-fatal --timescale 1ns/1ps \
       --top-module "${name}_tb" --Mdir "$out/$name" --build-jobs 4 -o "${name}_tb" \
       $files "tests/unit/top/${name}_tb.sv" > "$out/$name.build.log" 2>&1; then
     tail -n 20 "$out/$name.build.log"
