@@ -11,7 +11,7 @@ SO := build/so
 
 .PHONY: help cases check-cases model-test bench bench-starts reset-xcheck reset-xcheck-rtl reset-xcheck-netlist unit \
         function-station function-core function ci signoff power-split power-sustained \
-        record-checksums check-checksums
+        record-checksums check-checksums record-figures
 
 help:
 	@echo "make ci                 what CI runs (model tests, cases, bench, mutants, partition flow, early sign-off)"
@@ -93,6 +93,10 @@ record-checksums:
 
 check-checksums:
 	python3 scripts/checksums.py --check $(CHECKSUMS)
+
+# the figures of both whole sign-offs that the documents quote, for a run record
+record-figures:
+	python3 scripts/report_figures.py --run $(RUN) --out runs/signoff_figures.txt
 
 # Power of both levels by class, from the instance reports of their last whole sign-off
 power-split:
