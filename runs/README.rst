@@ -40,6 +40,8 @@ R18    xf_station release     24,542       +28.2     0        +3.2   -        0 
 R18    xf_core    release     11,745       +62.7     0        +5.8   -        0     2,772        `r18_release.rst`_
 R19    xf_station sign-off    24,935       +21.1     0        +4.3   -        0     4,374        `r19_checks.rst`_
 R19    xf_core    sign-off    11,754       +76.3     0        +6.0   -        0     2,790        `r19_checks.rst`_
+R20    xf_station sign-off    24,542       +28.2     0        +3.2   -        0     4,345        `r20_rebuild.rst`_
+R20    xf_core    sign-off    11,745       +62.7     0        +5.8   -        0     2,772        `r20_rebuild.rst`_
 ====== ========== =========== ============ ========= ======== ====== ======== ===== ============ ===========================
 
 R05 rows give flat timing (both levels' netlists with every copy's parasitics),
@@ -47,26 +49,34 @@ setup at SS and hold at FF over both modes.
 
 R12 rows give the sign-off command's slack and areas on the layouts after the hold-buffer
 work (partial runs that renewed ``runs/signoff.csv``). R13 is the one ``make signoff`` from
-a clean checkout at 0ef6ffc that both levels' figures in the README come from; the top's
+a clean checkout at 0ef6ffc that the README's figures came from before release 1.0; the top's
 row there failed only the record check, and its whole run was repeated on the same build
 as its release run, R14. R15 is the one ``make signoff`` from a clean checkout at the
 release commit 78d08e6 that gave ``SIGNOFF PASS`` at both levels in one
 run, with every step passing but the port budget table's open group; it repeated R13's
-layouts exactly, and the README's figures name it. Its release rows are
+layouts exactly, and release 1.0's figures name it. Its release rows are
 ``signoff run --release`` on the same build.
 
-R17 rows are the whole sign-offs of release 1.1's layouts in a working build, with
-``--record``: clock gating for power took the partition from 19.28 to 13.61 mW and the
-core from 157.6 to 112.2 mW on the workload. The partial row is the top laid out
-again with its hub registers at the spine's centre. R18 is the one ``make signoff`` from
-a clean checkout at 714c69a, the commit of release 1.1, which gave ``SIGNOFF PASS`` at
-both levels with every step passing and repeated R17's layouts exactly; the README's
-figures name it. Its release rows are ``signoff run --release`` on the same build.
+R17 rows are whole sign-offs in a working build, with ``--record``: clock gating for
+power took the partition from 19.28 to 13.61 mW and the core from 157.6 to 112.2 mW on
+the workload. The partition's row is release 1.1's layout. The top's whole sign-off ran
+on its first layout, and the partial row is the top laid out again with its hub
+registers at the spine's centre, which is release 1.1's layout.
+
+R18 is the one ``make signoff`` from a clean checkout at 714c69a, the commit of release
+1.1, which gave ``SIGNOFF PASS`` at both levels with every step passing and repeated
+R17's layouts exactly; the README's figures name it. Its release rows are ``signoff run --release`` on the same build.
 
 R19 is ``make signoff`` once more from a clean checkout at 78d08e6, the commit of
 release 1.0: both levels gave ``SIGNOFF PASS`` with R15's layouts, checksums and
 figures, so release 1.0 still builds from its commit. The same record gives the phase
 accumulator's unit bench, which covers the top's mutant survivor of release 1.1.
+
+R20 is ``make signoff`` from a clean checkout at 714c69a once more, on a new machine:
+both levels gave ``SIGNOFF PASS`` with every figure of R18, and a second build gave the
+same checksums of every file that the sign-off reads (``checksums.txt``). Its record
+gives the sign-off figures that the logs do not show (``signoff_figures.txt``), the
+target checks (``targets.txt``) and the times of the simulator's own bench builds.
 
 Mutants, coverage and random starts are in `r09_mutants_coverage.rst`_. The four-state
 reset run on both levels' netlists is `r10_reset_netlist.rst`_, and the hand-off views
@@ -97,3 +107,4 @@ the figures of the last whole sign-off run of each level.
 .. _r17_power.rst: r17_power.rst
 .. _r18_release.rst: r18_release.rst
 .. _r19_checks.rst: r19_checks.rst
+.. _r20_rebuild.rst: r20_rebuild.rst
