@@ -286,8 +286,8 @@ Closure and hand-off
        the repair adds to ends that already met hold.
      - medium
      - Chains follow the clock leaves after the tree; hold repair keeps to
-       ends that miss the margin. Top 200, partition 632 (mostly the SRAMs'
-       50 ps input hold).
+       ends that miss the margin. The top kept 337 and the partition 647,
+       615 of them at the SRAMs' inputs, which need about 50 ps of hold.
      - Run R12.
    * - DR-26
      - The four-state reset run read the RTL only, where an ``if`` on an
@@ -316,7 +316,9 @@ Closure and hand-off
    * - DR-29
      - With the top's tree in RVT and the partitions' in LVT, the boundary
        skew moved between the corners (26.4 ps at SS, 38.5 ps at FF), and
-       the tree's estimates ran 7% slow against extraction, by region.
+       the copies' clock pins moved by up to 10 ps between the tree's
+       estimated wires and extraction, by a different amount in each copy
+       (run R20).
      - medium
      - The top's tree is LVT; each partition clock pin is balanced again on
        extracted wires after routing, with the partition's insertion taken
@@ -332,8 +334,10 @@ Closure and hand-off
      - The top is laid out against a budget view that counts the insertion,
        through routing. The scan budget is 680 ps with no hold asked of the
        scan outputs. The broadcast outputs' hold share in the table (47 to
-       48 ps against 48) stays open, see ``signoff/pending``.
-     - Port budget table in flat timing (``make budget-table``), run R13.
+       48 ps against 48 in release 1.0) is within its budget in every copy
+       since the gated tree of release 1.1.
+     - Port budget table in flat timing (``make budget-table``), runs R13
+       and R18.
    * - DR-31
      - The hand-off SDCs sourced a Tcl file of the sign-off tool to find the
        budgets' reference pin, so they loaded only where it is installed, and
@@ -380,7 +384,7 @@ first layouts showed.
      - high
      - None to the goal, which the specification sets on the workload. The
        plan gives the estimate for sustained integration beside the
-       measured figure, and the README lists it as open.
+       measured figure, and the README lists it among the weak points.
      - Power breakdown of run R17 and the estimate derived from it.
    * - DR-33
      - The plan said that every gate's enable includes the synchronous reset,

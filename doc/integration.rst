@@ -14,8 +14,8 @@ checkout at the commit of release 1.1 (714c69a), built both to GDS and gave
 Release 1.1 gates both SRAM clocks and five register groups of each partition for
 power and puts the top's hub registers at the spine's centre; it changes nothing at
 the ports. Figures that follow from the layouts cite
-R18, which repeated the working build of run R17; the figures of release 1.0 (runs
-R13 and R15, commit 78d08e6) are given where they still hold. Each figure stands in a
+R18, which repeated the working build of run R17; the figures of release 1.0 (run R13
+at 0ef6ffc and run R15 at 78d08e6) are given where they still hold. Each figure stands in a
 table with the run that made it.
 
 .. figure:: images/xf_core_routed.png
@@ -251,7 +251,9 @@ behind it.
      - R18
 
 The flat figures are late arrivals with the 5% derate, from the boundary
-reports of flat timing. Setup and hold also carry 5% derates on cells and nets,
+reports of flat timing (``runs/flat/``). The sign-off figures (mean arrival,
+skew, spread and slew) are in ``runs/signoff_figures.txt``, written from run
+R20, which rebuilt R18's layouts byte for byte. Setup and hold also carry 5% derates on cells and nets,
 and 10% on the SRAMs.
 
 The chip's registers that talk to the core should see the clock at the core's
@@ -474,7 +476,9 @@ Views
 ``make handoff`` writes the views of both levels into ``build/handoff/`` from the
 final databases, with a manifest of every file, its checksum, the commit and the
 run, and reads them back in a fresh timer session. For release 1.1 (run R18) every pin
-matched at both levels and every timed session read back within 0.1 ps of sign-off.
+matched at both levels and every timed session read back within 0.1 ps of sign-off,
+except the partition's shift-mode setup at SS, which is not read back (run R16 gives
+the reason).
 Each level comes with its GDS (the core's with the partitions merged), abstract LEF,
 Liberty at SS, TT and FF, final netlist, SPEF and the SDC of both modes; the core's
 netlist has the partition's beside it.
@@ -549,8 +553,8 @@ are in the last two rows.
      -
      - R18
 
-Flat timing reads the flow's own extraction, which read the top's worst path 6.3 ps
-slower than the sign-off's; the hand-off SPEF is the sign-off's.
+Flat timing reads the flow's own extraction, which in release 1.0 read the top's worst
+path 6.3 ps slower than the sign-off's (run R11); the hand-off SPEF is the sign-off's.
 
 Flat timing does not cover the following:
 

@@ -489,8 +489,8 @@ that flat timing allows between the registers on the two sides of a partition bo
      - 4.4 ns
 
 The centre-fed registers sit off the die's centre, so the longest of those
-wires is 225 um (221 um measured, from the reset pipeline to ``u_station0``),
-and the top needs (89 + 1.06 x 175) x 1.05 + 30 = 318 ps of its 330. The partition then has 941 - 30 - 330 = 581 ps (450: 461
+wires is 225 um (192 um measured in run R20, from the register bus's address
+register to ``u_station4``), and the top needs (89 + 1.06 x 175) x 1.05 + 30 = 318 ps of its 330. The partition then has 941 - 30 - 330 = 581 ps (450: 461
 ps) from an input pin to its port register, where it needs about 90 ps, and
 611 ps from its clock to an output pin, where it needs about 130.
 
@@ -530,10 +530,11 @@ central-input budget. The first budget view also left out the partition's insert
 between its clock pin and its flops, to which the budgets refer: it held the top's inputs
 190 ps tighter than the budget and its outputs 190 ps looser, so the top's repair failed
 on estimated wires and the readout data took up to 336 ps of 300. With the insertion in
-the view, every setup share is within its budget. One group is still open in
-``signoff/pending``: the table counts hold from the late-derated mean clock, and by that
-count the earliest broadcast outputs of six copies come 47 to 48 ps after it, against
-the 48 ps floor, where the partition's own constraints give them +15 ps.
+the view, every setup share is within its budget. The table counts hold from the
+late-derated mean clock, and by that count the earliest broadcast outputs of six copies
+came 47 to 48 ps after it in release 1.0 (runs R13 and R15), against the 48 ps floor,
+where the partition's own constraints gave them +15 ps. With the gated tree of release
+1.1 every hold share is within its budget in every copy (runs R17 and R18).
 
 Clock, power and test
 ---------------------
@@ -551,10 +552,12 @@ corners. Each partition clock pin gets a driver of its own, sized so that the
 copy's port registers come at the mean arrival of the spine registers that
 talk to them. The partition's insertion from its pin to those registers is
 taken from its routed netlist, under the late derate, for the edge that the
-driver gives the pin (184 ps at a 10 ps edge to 197 ps at 80 ps, at SS). The
-drivers are sized once on estimated wires after the tree and again on
-extracted wires after detailed routing, since the estimates of the top's tree
-ran about 7% slow, by a different amount in each region.
+driver gives the pin (200 ps at a 10 ps edge to 210 ps at 80 ps, at SS, in run
+R20). The drivers are sized once on estimated wires after the tree and again on
+extracted wires after detailed routing. In run R20 the copies, left up to
+13 ps late at SS after the tree, came out 7 to 15 ps late on the extracted
+wires, by a different amount in each copy, and the second sizing brought them
+within 8 ps at SS and 10 ps at FF.
 
 Partitions route signals on M1 to M6. Their grid uses M1 rails and M5 and M6
 straps, with supply pins on M6. The top routes signals up to M7 and its grid
@@ -598,7 +601,7 @@ Flops, lag chains               4,905      2.58       2.58       2.58
 Flops, delay line               424        0.58       0.25       0.28
 Flops, other units              768        1.03       0.83       0.83
 Clock buffers                   156        1.48       1.35       1.38
-Other cells, fillers and taps   93,511     2.60       2.60       2.55
+Other cells, fillers and taps   93,513     2.60       2.60       2.55
 Clock gates                     11         0.01       0.03       0.01
 Partition                                  19.28      13.6       13.61
 =============================== ========== ========== ========== ==========
@@ -617,7 +620,7 @@ The top's own logic drew 3.42 mW in R15 (flops 1.75 mW, clock buffers
 1.20 mW, other logic 0.46 mW) beside its eight partitions at 154.2 mW. The
 top already gates its command, model and readout registers, and is not
 changed. With the partition at 13.6 mW we expect the core at about 112 mW,
-and run R17 measured 112.3 mW.
+and run R17 measured 112.2 mW.
 
 A compiled SRAM draws most of its power on accesses, unlike this model, so
 the saving at the SRAMs is an estimate and is likely smaller in silicon.
@@ -626,7 +629,7 @@ The workload integrates in 16,384 of its 27,856 cycles (four one-frame
 integrations from cycle 8,408, after the start-up wait for the delay line), so
 its power is an average over a run that leaves the chains and the accumulator
 port idle for 41% of the time. With the gates in, the partition drew 13.6 mW
-over the whole workload and 17.9 mW over its integrations alone (run R17,
+over the whole workload and 17.95 mW over its integrations alone (run R17,
 ``make power-sustained``). In sustained integration the lag chains' flops
 (4.3 mW), their clock branches (2.0 mW of clock buffers) and the multipliers
 and adders (4.2 mW of other logic) are what remains above the plan's 15 mW,
@@ -665,12 +668,13 @@ written with whatever the chains shift through their port registers, as in
 release 1.0. In capture every gate follows its enable.
 
 The partition's tree takes each SRAM gate's clock pin as a sink once the
-register tree stands, on the leaf of the nearest register whose clock is not
-gated or on the net one level above it, whichever puts the macro's clock pin
-nearer to that register's clock at SS. The gate's delay is about that of a
-leaf buffer, so the macro sees the clock at the registers' latency and the
-SRAM inputs need no more hold buffers than before (their hold is about 50 ps
-at every corner). The other new gates are clock gates like those of the lag
+register tree stands. The gate drives a BUFx8 at the macro's clock pin, since
+the gate cell alone took 190 ps at SS to drive the pin's 25 fF. Its clock pin
+is tried on the leaf of the nearest register whose clock is not gated and on
+each of the three levels above it, and the one that brings the macro's clock
+nearest to that register's at SS is kept. In run R17 both macros were clocked
+within 10 ps of their neighbours, and the SRAM inputs (about 50 ps of hold at
+every corner) took fewer hold buffers than in release 1.0. The other new gates are clock gates like those of the lag
 chains, and the tree builder balances their branches.
 
 Timing budget

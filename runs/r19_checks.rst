@@ -76,8 +76,8 @@ its driving cell. Checked on release 1.1's views (R17's build, byte for byte R18
 the clock-to-output of ``rd_valid`` at the smallest load and input slew is 350.8 ps in
 the slow view, 248.2 ps in the typical view and 189.6 ps in the fast view, and the
 hand-off read-back of R18 timed the top's hold at FF from the fast views at 5.9 ps,
-against 5.8 ps from the sign-off command, which reads the partition's netlist and
-parasitics flat. No change was needed.
+against 5.8 ps from the sign-off command, which reads the same fast view. No change
+was needed.
 
 What was not run
 ----------------

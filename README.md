@@ -32,9 +32,14 @@ against 125.0. `signoff/pending` holds no row.
 All figures are from run R18, `make signoff` at commit 714c69a (records in
 `runs/`, sign-off excerpts in `runs/signoff_*.txt`, flat timing reports and
 the budget table in `runs/flat/`). Run R17, the working build of the same
-layouts, gave the same figures. Commits after 714c69a change no RTL, constraint,
-layout or sign-off file: they mend and extend the unit benches (a8bbc91,
-bb7f7ac), add them to CI, and add run records and notes.
+layouts, gave the same figures, and so did run R20, which built 714c69a again on a
+new machine with the same checksums of every file that the sign-off reads
+(`runs/checksums.txt`). The figures that the sign-off logs do not show are in
+`runs/signoff_figures.txt`, from R20. Commits after 714c69a change no RTL,
+constraint, layout or sign-off file: they mend and extend the unit benches (a8bbc91,
+bb7f7ac) and add them to CI, build the benches and scan flushes with the simulator's
+own command (635d46c, 007230d), add the checksum and figure records, and add run
+records and notes.
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
@@ -45,18 +50,18 @@ bb7f7ac), add them to CI, and add run records and notes.
 | Registers across a partition boundary within 30 ps | 22.0 ps at SS, 17.5 ps at FF | `make flat-core` |
 | Partition port budgets in all eight placements | every share within budget, in every group | `make budget-table` |
 | Workload power at TT: partition at most 15 mW, core at most 125 mW | 13.61 mW a partition, 112.2 mW the core (SRAM power an estimate) | sign-off |
-| Partition about 26,000 cells, top about 13,000 | 24,542 and 11,745 synthesized; 26,085 and 14,970 in the final netlists, 223,650 in all | sign-off |
+| Partition about 26,000 cells, top about 13,000 | 24,542 and 11,745 synthesized; 26,085 and 14,970 in the final netlists, 223,650 in all | sign-off, figures of R20 |
 | Lags per chain 12 to 18 | 16 | plan |
 | Throughput 640 lag products per cycle | 640, from the packets of the workload run | sign-off goals |
 | Outline frozen: partition at most 10,280 um2, top at most 99,000 um2 | 10,279 um2 (66.096 x 155.52 um), 98,997 um2 (290.304 x 341.01 um) | sign-off goals |
-| Partition 56% starting utilization, about 1:2.5 | 55.75%, 1:2.35 (grid-limited) | `make targets` |
+| Partition 56% starting utilization, about 1:2.5 | 55.75%, 1:2.35 (grid-limited) | `make targets` (R20) |
 | Channels at most 10 um | 6.048 um channels, 3.888 um end strips | `make targets` |
 | SLVT at most 25% of cells | 0% at both levels | `make targets` |
 | Broadcast and frame strobe equal, at most 5 cycles | broadcast 3 stages and strobe 2 to every partition, traced in the netlists | `make targets` |
-| Static IR drop at most 3% per rail (0.75% + 2.25%) | partition 0.18%, top 1.06%, sum 1.25% (worst rail) | sign-off, `make targets` |
+| Static IR drop at most 3% per rail (0.75% + 2.25%) | partition 0.18%, top 1.06%; 1.25% with each level's worst rail added, 1.24% on VSS rail by rail | sign-off, `make targets` (R20) |
 | Clock gating throughout | both SRAM clocks and 16 register groups of the partition, 26 at the top | plan, Power |
 | Scan chains | 4 per partition, 36 at the top, every flop flushed in simulation through both levels' final netlists | `make scan-shift-station`, `make scan-shift-core` |
-| Hold buffers (closure) | 475 in the partition, 190 in the top | R17 |
+| Hold buffers (closure) | 475 in the partition, 190 in the top | R17, counted again on R20 |
 
 ## Releases
 
@@ -74,8 +79,10 @@ Release 1.1 gates both SRAM clocks and five register groups of the partition
 for power, puts the top's hub registers at the spine's centre, and changes
 nothing at the ports: one `make signoff` from a clean checkout at 714c69a,
 then `signoff run --release` at both levels and `make handoff` with its
-read-back on the same build (R18). Each release is named by its commit; the
-repository carries no tags.
+read-back on the same build (R18). Built again whole from its commit in a fresh
+clone on a new machine (R20), it gave `SIGNOFF PASS` at both levels with the same
+checksums and figures. Each release is named by its commit; the repository
+carries no tags.
 
 ## What is closed and what is open
 
@@ -87,7 +94,7 @@ at 16 lags, with the clock-gating changes of release 1.1 listed in the plan's
 RTL freeze section; the testbench's twelve runs, which pass on the RTL, from
 random and all-ones starts and on both levels' netlists; mutant bars and 100%
 line and branch coverage at both levels (six points of two gated load
-conditions left out, with reasons); both levels routed to GDS and signed off
+conditions left out, with reasons; R20); both levels routed to GDS and signed off
 at one commit, with the power goals met; flat timing; the port budget table;
 the scan shift simulation of both levels; the four-state reset run on the RTL
 and both synthesized netlists; the target checks; the hand-off views and their
@@ -98,7 +105,7 @@ Open: nothing in `signoff/pending`.
 Weak points, each with its record in `runs/`:
 
 - The workload integrates in only 59% of its cycles. Over its integrations
-  alone the partition draws 17.9 mW, above the plan's 15 mW, and gating
+  alone the partition draws 17.95 mW, above the plan's 15 mW, and gating
   cannot reach the lag chains, which work in every cycle (R17, DR-32). The
   specification's goal is judged on the whole workload.
 - The saving at the SRAMs (5.0 mW a partition) comes from a model that
@@ -109,8 +116,10 @@ Weak points, each with its record in `runs/`:
 - The top's closest setup path is in `model_engine` (`sum_high_q` and the
   `g_pending` clock-gate enables); it moved between +6 and +20 ps over the
   layouts of the closure series (R12).
-- The partition's clock pins are balanced against the top on extracted wires
-  after routing, because the tree's estimates ran about 7% slow (R12).
+- The partitions' clock pins are balanced against the top again on extracted
+  wires after routing, because they came out 7 to 15 ps late there after being
+  balanced on the tree's estimated wires, by a different amount in each copy
+  (R20).
 - The project's SDCs source a Tcl file of the sign-off tool. The hand-off adds a
   copy for each level, mode and corner with sign-off's reference pin written out,
   which loads without it; the router's timer still reads output paths that count
@@ -147,6 +156,8 @@ everything that names them lives in `tools/`.
 | `make pin-plan` | `doc/pin_plan.rst` from the routed layouts |
 | `make power-split`, `make power-sustained` | both levels' power by class from their sign-off, and the partition's power over the workload's integrations alone (an estimate) |
 | `make targets` | the targets that the sign-off command does not measure |
+| `make record-checksums RUN=Rnn`, `make check-checksums` | the checksums of every file that both sign-offs read into `runs/checksums.txt`, and a rebuild compared with them |
+| `make record-figures RUN=Rnn` | the figures of both sign-off reports that the documents quote into `runs/signoff_figures.txt` |
 
 `build/` holds every generated file; make it a link to a roomy disk before the
 first run. Nothing in `build/` is committed.
