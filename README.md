@@ -33,8 +33,8 @@ All figures are from run R18, `make signoff` at commit 714c69a (records in
 `runs/`, sign-off excerpts in `runs/signoff_*.txt`, flat timing reports and
 the budget table in `runs/flat/`). Run R17, the working build of the same
 layouts, gave the same figures, and so did run R20, which built 714c69a again on a
-new machine with the same checksums of every file that the sign-off reads
-(`runs/checksums.txt`). The figures that the sign-off logs do not show are in
+new machine; a second build there gave the same checksums of every file that the
+sign-off reads (`runs/checksums.txt`). The figures that the sign-off logs do not show are in
 `runs/signoff_figures.txt`, from R20. Commits after 714c69a change no RTL,
 constraint, layout or sign-off file: they mend and extend the unit benches (a8bbc91,
 bb7f7ac) and add them to CI, build the benches and scan flushes with the simulator's
@@ -80,8 +80,8 @@ for power, puts the top's hub registers at the spine's centre, and changes
 nothing at the ports: one `make signoff` from a clean checkout at 714c69a,
 then `signoff run --release` at both levels and `make handoff` with its
 read-back on the same build (R18). Built again whole from its commit in a fresh
-clone on a new machine (R20), it gave `SIGNOFF PASS` at both levels with the same
-checksums and figures. Each release is named by its commit; the repository
+clone on a new machine (R20), it gave `SIGNOFF PASS` at both levels with every
+figure of R18. Each release is named by its commit; the repository
 carries no tags.
 
 ## What is closed and what is open
