@@ -1,5 +1,5 @@
-R20: release 1.1 rebuilt on a new machine
-==========================================
+R20 and R21: release 1.1 rebuilt on a new machine
+==================================================
 
 The machine that built releases 1.0 and 1.1 was replaced, and every build folder went
 with it. We ran ``make signoff`` once whole in a fresh clone at 714c69a, the commit of
@@ -130,11 +130,39 @@ top's, with all 54,112 scan flops on the 36 chains and 55,688 bits checked, in 1
 still gives ``SCAN FAIL``, and so does one cut inside a partition copy in the top's
 (chain 5 at ``u_station1``, 766 of 55,688 bits wrong).
 
+R21: the whole script with the simulator's builds
+--------------------------------------------------
+
+``make signoff`` then ran once more in a fresh clone at 695f382, which carries the
+simulator's builds, the checksum and figure records and this record, with an empty
+``build/`` and the same pinned thread counts (15:34 to 16:48 UTC). Both levels gave
+``SIGNOFF PASS`` and every step passed:
+
+.. code-block:: text
+
+   make signoff at 695f382, started 2026-12-21 15:34 UTC
+   PASS   station-layout  (161 s)
+   PASS   core-layout  (256 s)
+   PASS   budget-table  (54 s)
+   PASS   signoff-xf_station  (1989 s)
+   PASS   scan-shift-station  (25 s)
+   PASS   scan-shift-core  (17 s)
+   PASS   bench-starts  (255 s)
+   PASS   reset-xcheck  (18 s)
+   PASS   signoff-xf_core  (2300 s)
+   PASS   targets  (13 s)
+   xf_station: SIGNOFF PASS xf_station: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   xf_core: SIGNOFF PASS xf_core: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   make signoff finished 2026-12-21 16:48 UTC: 10 steps passed, 0 open, 0 failed
+
+Every check and figure line of both sign-off logs equals R20's, and ``make
+check-checksums`` in that clone passed against R20's record (16 files compared, 0
+failures). The clone was unchanged after the run. CI (``.ci/run`` in a fresh clone
+with an empty HOME) passed its 9 steps at db3e0b5 in 16 minutes.
+
 What was not run
 ----------------
 
-- ``signoff run --release`` was not repeated on this build. R18 ran it at both levels on a
-  build with the same checksums and figures.
+- ``signoff run --release`` was not repeated on either build. R18 ran it at both levels
+  on a build with the same figures.
 - ``make handoff`` and its read-back were not repeated.
-- ``make signoff`` was not run again with the new simulator builds; its scan flush and
-  bench steps were run one by one, as above.

@@ -34,7 +34,9 @@ All figures are from run R18, `make signoff` at commit 714c69a (records in
 the budget table in `runs/flat/`). Run R17, the working build of the same
 layouts, gave the same figures, and so did run R20, which built 714c69a again on a
 new machine; a second build there gave the same checksums of every file that the
-sign-off reads (`runs/checksums.txt`). The figures that the sign-off logs do not show are in
+sign-off reads (`runs/checksums.txt`), and so did run R21, `make signoff` from a
+clean checkout at 695f382 with the simulator's own bench builds, which passed both
+levels and every step. The figures that the sign-off logs do not show are in
 `runs/signoff_figures.txt`, from R20. Commits after 714c69a change no RTL,
 constraint, layout or sign-off file: they mend and extend the unit benches (a8bbc91,
 bb7f7ac) and add them to CI, build the benches and scan flushes with the simulator's
