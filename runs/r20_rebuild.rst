@@ -160,9 +160,22 @@ check-checksums`` in that clone passed against R20's record (16 files compared, 
 failures). The clone was unchanged after the run. CI (``.ci/run`` in a fresh clone
 with an empty HOME) passed its 9 steps at db3e0b5 in 16 minutes.
 
+``make handoff`` on R21's build wrote the 32 files of the manifest in 67 s, and the
+read-back matched every pin and timed every session within 0.1 ps of sign-off, as in
+R18 (the partition's shift setup at SS is left out, as R16 gives). The build's
+checksums still matched R20's record afterwards.
+
+.. code-block:: text
+
+   pins xf_station: netlist 169, LEF 169, slow 169, typical 169, fast 169, reachable 169: PASS
+   pins xf_core: netlist 226, LEF 226, slow 226, typical 226, fast 226, reachable 226: PASS
+   timing xf_core func SS setup: read back 62.7 ps, sign-off 62.7 ps, difference -0.0 ps: PASS
+   timing xf_core func FF hold: read back 5.9 ps, sign-off 5.8 ps, difference +0.0 ps: PASS
+   timing xf_station func SS setup: read back 28.2 ps, sign-off 28.2 ps, difference -0.0 ps: PASS
+   timing xf_station func FF hold: read back 3.2 ps, sign-off 3.2 ps, difference +0.0 ps: PASS
+
 What was not run
 ----------------
 
 - ``signoff run --release`` was not repeated on either build. R18 ran it at both levels
   on a build with the same figures.
-- ``make handoff`` and its read-back were not repeated.
