@@ -174,8 +174,14 @@ checksums still matched R20's record afterwards.
    timing xf_station func SS setup: read back 28.2 ps, sign-off 28.2 ps, difference -0.0 ps: PASS
    timing xf_station func FF hold: read back 3.2 ps, sign-off 3.2 ps, difference +0.0 ps: PASS
 
-What was not run
-----------------
+``signoff run --release`` then ran whole at both levels on R21's build, side by side,
+each with its own ``--out`` (partition ``-j 4``, top ``-j 11``; 17:05 to 17:46 UTC).
+Both passed, and every check and figure line equals R18's release runs
+(``signoff_release_xf_station.txt``, ``signoff_release_xf_core.txt``):
 
-- ``signoff run --release`` was not repeated on either build. R18 ran it at both levels
-  on a build with the same figures.
+.. code-block:: text
+
+   SIGNOFF PASS xf_station: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS xf_core: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Nothing that R18 ran for release 1.1 was left out on the new machine.
