@@ -158,7 +158,8 @@ simulator's builds, the checksum and figure records and this record, with an emp
 Every check and figure line of both sign-off logs equals R20's, and ``make
 check-checksums`` in that clone passed against R20's record (16 files compared, 0
 failures). The clone was unchanged after the run. CI (``.ci/run`` in a fresh clone
-with an empty HOME) passed its 9 steps at db3e0b5 in 16 minutes.
+with an empty HOME) passed its 9 steps at db3e0b5 and again at 36bd1d3, in 16 minutes
+each.
 
 ``make handoff`` on R21's build wrote the 32 files of the manifest in 67 s, and the
 read-back matched every pin and timed every session within 0.1 ps of sign-off, as in
