@@ -58,10 +58,12 @@ reset-xcheck-rtl:
 reset-xcheck-netlist:
 	$(XCHECK) netlist
 
-# unit benches; the front end's also runs the phase bench on a faulty copy, which must fail
+# Unit benches. The phase bench and the partition's benches also run on faulty
+# copies of the RTL, each with a fault that the locked testbench misses, and must fail.
 unit:
 	tests/unit/front/run.sh
 	tests/unit/station/run.sh
+	tests/unit/station/faults.sh
 	tests/unit/top/run.sh
 
 # bench, coverage and mutants under the sign-off command, one folder a run

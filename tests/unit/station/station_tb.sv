@@ -210,6 +210,39 @@ module station_tb;
     end
   end
 
+  // Activity of the accumulator bank, which the power figures rest on. The drain
+  // select moves at most once every two cycles (one word is read and written in
+  // two), and the drain datapath's clock ticks only while a drain runs or in
+  // the cycle that returns an SRAM read. Neither shows at the ports.
+  // Sampled mid-cycle, so each value is the one that the next edge uses.
+  logic [$bits(dut.u_acc_bank.drain_tap)-1:0] last_drain_tap;
+  bit          drain_tap_moved = 1'b0;
+  bit [1:0]    sram_read_history = '0;
+  bit          draining_now = 1'b0;
+  bit          bank_running = 1'b0;
+
+  always @(negedge clk) begin
+    bank_running = rst_n && dut.rst_q;
+    if (bank_running) begin
+      bit moved;
+      moved = (dut.u_acc_bank.drain_tap != last_drain_tap);
+      if (moved && drain_tap_moved) fail("drain select moved in two cycles in a row");
+      drain_tap_moved = moved;
+    end else begin
+      drain_tap_moved = 1'b0;
+    end
+    last_drain_tap = dut.u_acc_bank.drain_tap;
+    sram_read_history = {sram_read_history[0], dut.u_acc_bank.u_sram.ce && !dut.u_acc_bank.u_sram.we};
+    draining_now = dut.u_acc_bank.draining;
+  end
+
+  // a read at one edge returns its word at the next
+  always @(posedge dut.u_acc_bank.data_clk) begin
+    if (bank_running && !draining_now && !sram_read_history[1]) begin
+      fail("drain datapath clocked with no drain and no read returning");
+    end
+  end
+
   // one fetch per chain of an integration, each checked word by word
   task automatic readout(input int number);
     for (int c = 0; c < CHAINS; c++) begin

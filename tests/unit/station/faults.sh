@@ -1,0 +1,34 @@
+#!/bin/sh
+# Each fault below survived the sign-off's mutant runs with the locked testbench.
+# The partition's unit benches must fail on a copy of the RTL with that fault,
+# with the message given, or they do not cover it.
+set -eu
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+cd "$root"
+out=build/station/faults
+mkdir -p "$out"
+
+status=0
+check() {
+  fault=$1
+  test=$2
+  message=$3
+  python3 tests/unit/station/faulty_copy.py "$fault" rtl "$out/$fault/rtl"
+  if RTL_DIR="$out/$fault/rtl" UNIT_OUT="$out/$fault" tests/unit/station/run.sh "$test" > "$out/$fault.log" 2>&1; then
+    echo "FAIL  $fault: the $test bench passes on the faulty copy ($out/$fault.log)"
+    status=1
+  elif grep -r -q -e "$message" "$out/$fault"/*.log; then
+    echo "pass  $fault: the $test bench fails as it must ($message)"
+  else
+    echo "FAIL  $fault: the $test bench fails, but not with '$message' ($out/$fault.log)"
+    status=1
+  fi
+}
+
+check accum_sign chains "BENCH FAIL cycle [0-9]*: lag [0-9]*: got"
+check fetch_hold groups "BENCH FAIL cycle [0-9]*: integration [0-9]* word"
+check read_return groups "drain datapath clocked with no drain"
+check drain_chain groups "BENCH FAIL cycle [0-9]*: integration [0-9]* word"
+check drain_tap groups "drain select moved in two cycles in a row"
+exit $status
