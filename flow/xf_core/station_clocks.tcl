@@ -123,10 +123,10 @@ proc balance_after_tree {} {
   }
 }
 
-# After detailed routing, on extracted wires. The estimates of the top's tree ran about 7%
-# slow against extraction, by a different amount in each copy, so the copies drifted up
-# to 25 ps late at SS. Each driver that serves one clock pin alone is sized again, in
-# either threshold voltage.
+# After detailed routing, on extracted wires. The tree's estimated wires differ from
+# extraction by a different amount in each copy, which left the copies 7 to 15 ps late at
+# SS after routing. Each driver that serves one clock pin alone is sized again, in either
+# threshold voltage.
 proc balance_after_routing {} {
   global sizes
   set db [ord::get_db]
