@@ -29,6 +29,6 @@ check() {
 check accum_sign chains "BENCH FAIL cycle [0-9]*: lag [0-9]*: got"
 check fetch_hold groups "BENCH FAIL cycle [0-9]*: integration [0-9]* word"
 check read_return groups "drain datapath clocked with no drain"
-check drain_chain groups "BENCH FAIL cycle [0-9]*: integration [0-9]* word"
+check drain_chain groups "drain select moved in two cycles in a row"
 check drain_tap groups "drain select moved in two cycles in a row"
 exit $status

@@ -21,19 +21,27 @@ FAULTS = {
         ("read_return <= ram_ce && !ram_we;",
          "read_return <= ram_ce;"),
     ]),
-    # bit 0 of the drain's chain count inverted at every tap step
+    # bit 0 of the drain's chain select inverted in every cycle without a dump
     "drain_chain": ("acc_bank.sv", [
-        ("""            drain_tap <= '0;
-            drain_chain <= drain_chain + 3'd1;
-          end else begin
-            drain_tap <= drain_tap + 1'b1;
-          end""",
-         """            drain_tap <= '0;
-            drain_chain <= (drain_chain + 3'd1) ^ 3'd1;
-          end else begin
-            drain_tap <= drain_tap + 1'b1;
-            drain_chain <= drain_chain ^ 3'd1;
-          end"""),
+        ("""      end else if (draining) begin
+        step <= step + 8'd1;""",
+         """      end else if (draining) begin
+        drain_chain <= drain_chain ^ 3'd1;
+        step <= step + 8'd1;"""),
+        ("""            drain_chain <= drain_chain + 3'd1;""",
+         """            drain_chain <= (drain_chain + 3'd1) ^ 3'd1;"""),
+        ("""          end
+        end
+      end
+
+      if (swap) begin""",
+         """          end
+        end
+      end else begin
+        drain_chain <= drain_chain ^ 3'd1;
+      end
+
+      if (swap) begin"""),
     ]),
     # bit 1 of the drain select inverted in every cycle without a dump
     "drain_tap": ("acc_bank.sv", [

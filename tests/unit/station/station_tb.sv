@@ -211,12 +211,12 @@ module station_tb;
   end
 
   // Activity of the accumulator bank, which the power figures rest on. The drain
-  // select moves at most once every two cycles (one word is read and written in
-  // two), and the drain datapath's clock ticks only while a drain runs or in
+  // select (chain and tap) moves at most once every two cycles (one word is read
+  // and written in two), and the drain datapath's clock ticks only while a drain runs or in
   // the cycle that returns an SRAM read. Neither shows at the ports.
   // Sampled mid-cycle, so each value is the one that the next edge uses.
-  logic [$bits(dut.u_acc_bank.drain_tap)-1:0] last_drain_tap;
-  bit          drain_tap_moved = 1'b0;
+  logic [$bits({dut.u_acc_bank.drain_chain, dut.u_acc_bank.drain_tap})-1:0] last_drain_select;
+  bit          drain_select_moved = 1'b0;
   bit [1:0]    sram_read_history = '0;
   bit          draining_now = 1'b0;
   bit          bank_running = 1'b0;
@@ -225,13 +225,13 @@ module station_tb;
     bank_running = rst_n && dut.rst_q;
     if (bank_running) begin
       bit moved;
-      moved = (dut.u_acc_bank.drain_tap != last_drain_tap);
-      if (moved && drain_tap_moved) fail("drain select moved in two cycles in a row");
-      drain_tap_moved = moved;
+      moved = ({dut.u_acc_bank.drain_chain, dut.u_acc_bank.drain_tap} != last_drain_select);
+      if (moved && drain_select_moved) fail("drain select moved in two cycles in a row");
+      drain_select_moved = moved;
     end else begin
-      drain_tap_moved = 1'b0;
+      drain_select_moved = 1'b0;
     end
-    last_drain_tap = dut.u_acc_bank.drain_tap;
+    last_drain_select = {dut.u_acc_bank.drain_chain, dut.u_acc_bank.drain_tap};
     sram_read_history = {sram_read_history[0], dut.u_acc_bank.u_sram.ce && !dut.u_acc_bank.u_sram.we};
     draining_now = dut.u_acc_bank.draining;
   end

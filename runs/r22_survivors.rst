@@ -1,0 +1,107 @@
+R22: unit tests for the mutant survivors, and make signoff at c86da84
+=====================================================================
+
+The sign-off's mutant check runs the locked testbench only, so a survivor there
+can only be answered by the unit benches. After release 1.1 the check left eight
+survivors over both levels (R20's build, read from each level's
+``mutants/mutants.csv``). One is the phase accumulator's, covered since R19. We
+took the other seven from the same report, wrote each as an edit of a copy of
+``rtl/``, and ran the partition's unit benches on the copy. The edit applies to
+every instance of the module, where the mutant changed one. As a check that a copy
+carries the mutant's fault, the locked testbench's twelve runs must still pass on
+it, as they did on the mutant.
+
+======= ======= =========================================================== ==================================================
+Level   Mutant  Change                                                      Now
+======= ======= =========================================================== ==================================================
+xf_core 16      bit 3 of ``phase + rate`` inverted (``phase_nco``)          caught by the phase bench (R19)
+xf_core 18      bit 13 of the pre-accumulator's real sum inverted            caught by the new lag chain bench
+                (``lag_chain``)
+xf_core 19      ``!hold`` stuck at 1 in ``fetch_go`` (``acc_bank``)         caught by the partition bench (``groups``)
+xf_core 27      ``!ram_we`` stuck at 1 in ``read_return`` (``acc_bank``)    caught by a new activity check
+xf_core 91      bit 0 of ``drain_chain`` inverted in every cycle without a    caught by a new activity check
+                dump (``acc_bank``)
+xf_core 104     ``swap_pipe`` not reset (``delay_line``)                    equivalent under the interface's reset rule
+xf_station 94   ``z_swap`` not reset (``frac_interp``)                      equivalent under the interface's reset rule
+xf_station 110  bit 1 of ``drain_tap`` inverted in every cycle without a     caught by a new activity check
+                dump (``acc_bank``)
+======= ======= =========================================================== ==================================================
+
+What was added
+--------------
+
+The partition's unit bench (``tests/unit/station/station_tb.sv``) already failed
+on one of the copies. Mutant 19 lets a fetch that arrives between the swap and
+the final drain read the bank before its last dump is written. The top never
+fetches in that window, but the partition's interface allows it, and the
+bench's readouts at the swap fetch there.
+
+Mutant 18 adds 2^13 in every cycle modulo 2^14, which cancels over the
+partition's 512-cycle dump interval. A new bench, ``lag_chain_tb.sv``, drives two
+concatenated chains with restarts at random spacing, stops of the run clock,
+boundaries and lone dumps, and checks every dump tap by tap against sums it
+keeps from the input history (about 3,100 dumps a seed, 1,300 of them after an
+odd interval).
+
+Mutants 27, 91 and 110 change nothing that the ports show, only power: the
+first clocks the drain datapath in the cycle after each write, the other two
+toggle the drain's chain select or the tap select of all five chains in every
+cycle, and the pair is taken only in the cycles where the select is right. The
+partition bench now checks that the drain select (chain and tap) moves at most
+once in two cycles and that the drain datapath's clock ticks only while a drain
+runs or in the cycle that returns an SRAM read. Both checks read signals inside
+the partition.
+
+Our first copy of mutant 91 inverted the bit only at the drain's tap steps. The
+partition bench failed on its data, but so did the locked testbench, with the
+fault in ``u_station4`` alone, as the mutant had it (``lags``, packet 20, 8 of
+17 beats wrong), so that copy was not the mutant. Read again, the report's
+change is taken in every cycle without a dump, not only at the tap steps. With
+the bit inverted there, in ``u_station4`` alone, ``lags``, ``clamp`` and
+``workload`` passed, and that is the copy that the script makes. We did not
+read the mutated netlist itself. Each of the five copies that the script makes,
+with the edit in every instance, passed all twelve runs of the locked testbench
+(``RTL_DIR=... tests/bench/run.sh``).
+
+``tests/unit/station/faults.sh`` makes each faulty copy
+(``tests/unit/station/faulty_copy.py``) and requires the named bench to fail with
+the named message; ``make unit``, a step of CI, runs it. The benches pass on
+``rtl/`` and failed on every copy:
+
+.. code-block:: text
+
+   accum_sign   BENCH FAIL cycle 125: lag 0: got re -8164 im -9, expected re 28 im -9
+   fetch_hold   BENCH FAIL cycle 12594: integration 0 word 0: got 0000000000000000, expected 00000156fffffe4a
+   read_return  BENCH FAIL cycle 9178: drain datapath clocked with no drain and no read returning
+   drain_chain  BENCH FAIL cycle 23: drain select moved in two cycles in a row
+   drain_tap    BENCH FAIL cycle 23: drain select moved in two cycles in a row
+
+On the ``fetch_hold`` copy the design's own assertion in ``acc_bank`` then stops
+the run, one cycle after the bench's first failure. The script itself failed
+once on a bad input: told to expect the ``groups`` run to fail on the
+``accum_sign`` copy, which it passes, it reported ``FAIL`` and exited 1.
+
+The two lost resets
+-------------------
+
+Mutants 104 and 94 drop the reset of the swap pipeline in the delay line and of
+the swap flag in the interpolator. The frame swap reaches the partition through
+the hub's ``frm_swap`` register, which has no reset, from ``run_control``, which
+the top's own reset clears. Counting edges from the first edge that samples
+``rst_n`` low at the top: the partition's ``rst_q`` is low after edge 3 and
+``run_control``'s swap after edge 4, so ``frm_swap`` is low after edge 5 and the
+partition's port register after edge 6, and an unreset three-stage pipeline
+behind it holds only zeros after edge 9. With the interface's shortest reset of
+8 cycles, ``rst_q`` stays low until edge 11, so the pipeline is flushed two
+cycles before the partition leaves reset. The interpolator's flag is fed from
+the pipeline, which resets at edge 4 in that mutant, so it is 0 after edge 5.
+Seen at the ports, both mutants are equivalent to the RTL for every reset that
+the interface allows, and no test can tell them apart. A reset of 5 cycles or
+fewer with a swap in flight would. This was shown by reading the RTL, not by a
+tool.
+
+What was not run
+----------------
+
+The sign-off's mutant check was not run again: its testbench is locked, so its
+figures stay those of R20 and count these mutants as survivors.
