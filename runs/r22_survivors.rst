@@ -4,12 +4,14 @@ R22: unit tests for the mutant survivors, and make signoff at c86da84
 The sign-off's mutant check runs the locked testbench only, so a survivor there
 can only be answered by the unit benches. After release 1.1 the check left eight
 survivors over both levels (R20's build, read from each level's
-``mutants/mutants.csv``). One is the phase accumulator's, covered since R19. We
-took the other seven from the same report, wrote each as an edit of a copy of
-``rtl/``, and ran the partition's unit benches on the copy. The edit applies to
-every instance of the module, where the mutant changed one. As a check that a copy
-carries the mutant's fault, the locked testbench's twelve runs must still pass on
-it, as they did on the mutant.
+``mutants/mutants.csv``). One is the phase accumulator's, covered since R19. Of
+the other seven, five change logic and two drop a reset. We wrote each of the five
+as an edit of a copy of ``rtl/`` and ran the partition's unit benches on the copy.
+The edit applies to every instance of the module, where the mutant changed one,
+and for mutant 18 to the sum of every lag, where the mutant changed one chain's.
+As a check that a copy carries the mutant's fault, the locked testbench's twelve
+runs must still pass on it, as they did on the mutant. The two lost resets were
+argued from the RTL.
 
 ======= ======= =========================================================== ==================================================
 Level   Mutant  Change                                                      Now
@@ -44,7 +46,8 @@ keeps from the input history (about 3,100 dumps a seed, 1,300 of them after an
 odd interval).
 
 Mutants 27, 91 and 110 change nothing that the ports show, only power: the
-first clocks the drain datapath in the cycle after each write, the other two
+first clocks the drain datapath once more after the final write of every drain
+(during a drain the gate is open anyway), the other two
 toggle the drain's chain select or the tap select of all five chains in every
 cycle, and the pair is taken only in the cycles where the select is right. The
 partition bench now checks that the drain select (chain and tap) moves at most
@@ -52,15 +55,20 @@ once in two cycles and that the drain datapath's clock ticks only while a drain
 runs or in the cycle that returns an SRAM read. Both checks read signals inside
 the partition.
 
-Our first copy of mutant 91 inverted the bit only at the drain's tap steps. The
-partition bench failed on its data, but so did the locked testbench, with the
-fault in ``u_station4`` alone, as the mutant had it (``lags``, packet 20, 8 of
-17 beats wrong), so that copy was not the mutant. Read again, the report's
-change is taken in every cycle without a dump, not only at the tap steps. With
-the bit inverted there, in ``u_station4`` alone, ``lags``, ``clamp`` and
-``workload`` passed, and that is the copy that the script makes. We did not
-read the mutated netlist itself. Each of the five copies that the script makes,
-with the edit in every instance, passed all twelve runs of the locked testbench
+Mutant 91 is the one whose copy we could not take from its report alone. As
+plainly read (``rtl/acc_bank.sv:106``, the output of the multiplexer of
+``if (drain_tap == ...)``), the bit is inverted only at the drain's tap steps.
+Such a copy reads the wrong chain's pair for every other word, and the locked
+testbench fails on it with the fault in ``u_station4`` alone, as the mutant had
+it (``lags``, packet 20, 8 of 17 beats wrong), so it is not what the mutant did.
+With the bit inverted in every cycle without a dump, the form of mutant 110's
+report, ``lags``, ``clamp`` and ``workload`` passed with the fault in
+``u_station4`` alone. We chose that copy because it survives like the mutant,
+not because the report says so, and did not read the mutated netlist. The script
+therefore makes both: ``drain_chain`` (every cycle), caught by the activity
+check, and ``drain_chain_steps`` (tap steps only), caught on its data. Each copy
+that stands for a mutant (all but ``drain_chain_steps``), with the edit in every
+instance, passed all twelve runs of the locked testbench
 (``RTL_DIR=... tests/bench/run.sh``).
 
 ``tests/unit/station/faults.sh`` makes each faulty copy
@@ -74,10 +82,12 @@ the named message; ``make unit``, a step of CI, runs it. The benches pass on
    fetch_hold   BENCH FAIL cycle 12594: integration 0 word 0: got 0000000000000000, expected 00000156fffffe4a
    read_return  BENCH FAIL cycle 9178: drain datapath clocked with no drain and no read returning
    drain_chain  BENCH FAIL cycle 23: drain select moved in two cycles in a row
+   drain_chain_steps  BENCH FAIL cycle 12766: integration 0 word 1: got 000000c20000017c, expected 00000266fffffdf4
    drain_tap    BENCH FAIL cycle 23: drain select moved in two cycles in a row
 
-On the ``fetch_hold`` copy the design's own assertion in ``acc_bank`` then stops
-the run, one cycle after the bench's first failure. The script itself failed
+On the ``fetch_hold`` copy the bench reports words 0 to 5 wrong, and then the
+design's own assertion in ``acc_bank`` stops the run, about 5 cycles after the
+bench's first failure. The script itself failed
 once on a bad input: told to expect the ``groups`` run to fail on the
 ``accum_sign`` copy, which it passes, it reported ``FAIL`` and exited 1.
 
@@ -97,8 +107,10 @@ cycles before the partition leaves reset. The interpolator's flag is fed from
 the pipeline, which resets at edge 4 in that mutant, so it is 0 after edge 5.
 Seen at the ports, both mutants are equivalent to the RTL for every reset that
 the interface allows, and no test can tell them apart. A reset of 5 cycles or
-fewer with a swap in flight would. This was shown by reading the RTL, not by a
-tool.
+fewer with a swap in flight could show mutant 104, and only a reset of one cycle
+mutant 94, since the rotator is reset from edge 5 as well. This was shown by
+reading the RTL, not by a tool. It corrects R09, which gave 3 cycles as the
+shortest reset that flushes these pipelines.
 
 What was not run
 ----------------

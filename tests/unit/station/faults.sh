@@ -1,7 +1,8 @@
 #!/bin/sh
-# Each fault below survived the sign-off's mutant runs with the locked testbench.
-# The partition's unit benches must fail on a copy of the RTL with that fault,
-# with the message given, or they do not cover it.
+# Each fault below survived the sign-off's mutant runs with the locked testbench
+# (the chain select's in two readings of its report). The partition's unit benches
+# must fail on a copy of the RTL with that fault, with the message given, or they
+# do not cover it.
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -30,5 +31,6 @@ check accum_sign chains "BENCH FAIL cycle [0-9]*: lag [0-9]*: got"
 check fetch_hold groups "BENCH FAIL cycle [0-9]*: integration [0-9]* word"
 check read_return groups "drain datapath clocked with no drain"
 check drain_chain groups "drain select moved in two cycles in a row"
+check drain_chain_steps groups "BENCH FAIL cycle [0-9]*: integration [0-9]* word"
 check drain_tap groups "drain select moved in two cycles in a row"
 exit $status

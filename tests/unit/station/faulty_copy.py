@@ -21,6 +21,20 @@ FAULTS = {
         ("read_return <= ram_ce && !ram_we;",
          "read_return <= ram_ce;"),
     ]),
+    # bit 0 of the drain's chain select inverted at every tap step
+    "drain_chain_steps": ("acc_bank.sv", [
+        ("""            drain_tap <= '0;
+            drain_chain <= drain_chain + 3'd1;
+          end else begin
+            drain_tap <= drain_tap + 1'b1;
+          end""",
+         """            drain_tap <= '0;
+            drain_chain <= (drain_chain + 3'd1) ^ 3'd1;
+          end else begin
+            drain_tap <= drain_tap + 1'b1;
+            drain_chain <= drain_chain ^ 3'd1;
+          end"""),
+    ]),
     # bit 0 of the drain's chain select inverted in every cycle without a dump
     "drain_chain": ("acc_bank.sv", [
         ("""      end else if (draining) begin

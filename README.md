@@ -128,13 +128,14 @@ Weak points, each with its record in `runs/`:
   from that pin up to 25 ps more pessimistic than sign-off, so the partition's
   shift-mode setup at SS is left out of the read-back (R16).
 - SRAM timing and power come from a typical-only model and are estimates.
-- Mutants at the top pass at 26 of 30 (control 18 of 20); the survivors are
-  explained in R09, and one that is new with release 1.1 (bit 3 of the phase
-  sum in `phase_nco`, which can shift the rotator's phase index for a cycle
-  near a step) in R18. The testbench is locked, so the sign-off's mutant run
-  still counts it as a survivor; the phase accumulator's unit bench
-  (`make unit`, in CI) now checks the index in every cycle near all 64 steps
-  and fails on a copy with that fault (R19).
+- Mutants pass at 26 of 30 at the top (control 18 of 20) and 30 of 30 in the
+  partition (18 of 20), from the locked testbench, which cannot change. Of the
+  eight survivors over both levels, six are caught by unit benches in `make unit`
+  (in CI), each shown failing on a copy of the RTL with that fault: the phase
+  accumulator's (R19), and five in the lag chain and the accumulator bank (R22),
+  three of which cost only power. The other two drop the reset of a swap pipeline
+  and are equivalent at the ports for every reset that the interface allows,
+  shown by reading the RTL, not by a tool (R22).
 
 ## Using the repository
 
@@ -151,7 +152,7 @@ everything that names them lives in `tools/`.
 | `make bench`, `make bench-starts` | the twelve testbench runs on the RTL, from reset and from random and all-ones states |
 | `make reset-xcheck` | four-state runs on the RTL and both synthesized netlists: no control unknown after reset |
 | `make cases` | write `tests/cases/` again from the reference model |
-| `make unit` | the unit benches of the front end (with the phase accumulator's bench and its run on a faulty copy, which must fail), the partition and the top's units |
+| `make unit` | the unit benches of the front end, the partition, its lag chains and the top's units, and the phase, partition and lag chain benches on faulty copies of the RTL, which must fail |
 | `make final-station`, `make views-station` | the partition to GDS and its views |
 | `make core`, `make flat-core` | the top to GDS, and flat timing of both levels |
 | `make budget-table`, `make record-flat` | the port budget table in `build/flat/`, and the copy of it and of the flat timing reports into `runs/flat/` for a run record |
