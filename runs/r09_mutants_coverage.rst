@@ -34,8 +34,9 @@ Survivors left, each judged to change nothing at the ports:
   the final write, overwritten before use;
 - one bit of the drain tap or chain index flipped every cycle: sampled in a
   fixed phase of the read and write rhythm, so it cancels;
-- lost resets on the swap pipelines, which any reset of 3 cycles or more
-  flushes (the interface asks for 8).
+- lost resets on the swap pipelines, which the interface's shortest reset of
+  8 cycles flushes (an earlier reading here said any reset of 3 cycles or more,
+  which R22 corrects).
 
 A seventh, ``fetch_left`` in ``acc_bank``, was judged harmless by reading and
 is now caught (see below).
