@@ -44,6 +44,8 @@ R20    xf_station sign-off    24,542       +28.2     0        +3.2   -        0 
 R20    xf_core    sign-off    11,745       +62.7     0        +5.8   -        0     2,772        `r20_rebuild.rst`_
 R21    xf_station sign-off    24,542       +28.2     0        +3.2   -        0     4,345        `r20_rebuild.rst`_
 R21    xf_core    sign-off    11,745       +62.7     0        +5.8   -        0     2,772        `r20_rebuild.rst`_
+R22    xf_station sign-off    24,542       +28.2     0        +3.2   -        0     4,345        `r22_survivors.rst`_
+R22    xf_core    sign-off    11,745       +62.7     0        +5.8   -        0     2,772        `r22_survivors.rst`_
 ====== ========== =========== ============ ========= ======== ====== ======== ===== ============ ===========================
 
 R05 rows give flat timing (both levels' netlists with every copy's parasitics),
@@ -83,6 +85,12 @@ R21 is ``make signoff`` from a clean checkout at 695f382, with the benches and s
 flushes built by the simulator's own command: both levels passed with R20's figures and
 checksums.
 
+R22 is ``make signoff`` from a clean checkout at c86da84, whose only layout change is a
+comment in the top's clock script: both levels passed with R20's checksums and figures.
+Its record also gives the unit benches that catch five of the eight mutant survivors of
+release 1.1, each failing on a copy of the RTL with that fault (the sixth is the phase
+accumulator's, R19), and why the other two (lost resets) are equivalent at the ports.
+
 Mutants, coverage and random starts are in `r09_mutants_coverage.rst`_. The four-state
 reset run on both levels' netlists is `r10_reset_netlist.rst`_, and the hand-off views
 and their read-back are `r11_handoff.rst`_; the hand-off SDCs that load without the
@@ -113,3 +121,4 @@ the figures of the last whole sign-off run of each level.
 .. _r18_release.rst: r18_release.rst
 .. _r19_checks.rst: r19_checks.rst
 .. _r20_rebuild.rst: r20_rebuild.rst
+.. _r22_survivors.rst: r22_survivors.rst

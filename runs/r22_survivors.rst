@@ -112,8 +112,40 @@ mutant 94, since the rotator is reset from edge 5 as well. This was shown by
 reading the RTL, not by a tool. It corrects R09, which gave 3 cycles as the
 shortest reset that flushes these pipelines.
 
+make signoff at c86da84
+-----------------------
+
+Commit c86da84 changes a comment in the top's clock balancing script, which the
+flow's build keys take in, so both levels' layouts were built again. One
+``make signoff`` ran from a clean clone at c86da84 with an empty ``build/``,
+``HOME`` set to a folder that did not exist and the thread counts pinned, from
+18:10 to 19:23 UTC on 2026-12-21:
+
+.. code-block:: text
+
+   PASS   station-layout  (174 s)
+   PASS   core-layout  (250 s)
+   PASS   budget-table  (60 s)
+   PASS   signoff-xf_station  (1775 s)
+   PASS   scan-shift-station  (22 s)
+   PASS   scan-shift-core  (19 s)
+   PASS   bench-starts  (242 s)
+   PASS   reset-xcheck  (19 s)
+   PASS   signoff-xf_core  (2360 s)
+   PASS   targets  (19 s)
+   xf_station: SIGNOFF PASS xf_station: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   xf_core: SIGNOFF PASS xf_core: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   make signoff finished 2026-12-21 19:23 UTC: 10 steps passed, 0 open, 0 failed
+
+``make check-checksums`` on that build found all 16 files that the sign-off reads
+equal to R20's, and ``scripts/report_figures.py`` gave every figure of
+``signoff_figures.txt``. CI passed at c86da84 in a fresh clone with an empty
+``HOME``, 9 steps in 16 minutes (the unit step 39 s).
+
 What was not run
 ----------------
 
-The sign-off's mutant check was not run again: its testbench is locked, so its
-figures stay those of R20 and count these mutants as survivors.
+The sign-off's mutant check runs the locked testbench, so it still counts these
+mutants as survivors; in the ``make signoff`` above it left the same eight as R21.
+The two lost resets were not checked by a tool, and no copy with either reset
+dropped was run, since no test within the interface's reset rule can show them.

@@ -36,12 +36,13 @@ layouts, gave the same figures, and so did run R20, which built 714c69a again on
 new machine; a second build there gave the same checksums of every file that the
 sign-off reads (`runs/checksums.txt`), and so did run R21, `make signoff` from a
 clean checkout at 695f382 with the simulator's own bench builds, which passed both
-levels and every step. The figures that the sign-off logs do not show are in
-`runs/signoff_figures.txt`, from R20. Commits after 714c69a change no RTL,
-constraint, layout or sign-off file: they mend and extend the unit benches (a8bbc91,
-bb7f7ac) and add them to CI, build the benches and scan flushes with the simulator's
-own command (635d46c, 007230d), add the checksum and figure records, and add run
-records and notes.
+levels and every step, and so did run R22 at c86da84. The figures that the sign-off
+logs do not show are in `runs/signoff_figures.txt`, from R20. Commits after 714c69a
+change no RTL, constraint or sign-off file, and in the layout scripts only a comment
+(c86da84, built in R22 to the same checksums): they mend and extend the unit benches
+(a8bbc91, bb7f7ac, 525f6c1, 16d42c6) and add them to CI, build the benches and scan
+flushes with the simulator's own command (635d46c, 007230d), add the checksum and
+figure records, and add run records and notes.
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
