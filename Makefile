@@ -11,7 +11,7 @@ SO := build/so
 
 .PHONY: help cases check-cases model-test bench bench-starts reset-xcheck reset-xcheck-rtl reset-xcheck-netlist unit \
         function-station function-core function ci signoff power-split power-sustained \
-        record-checksums check-checksums record-figures
+        record-checksums check-checksums record-figures lost-resets
 
 help:
 	@echo "make ci                 what CI runs (model tests, cases, bench, mutants, partition flow, early sign-off)"
@@ -57,6 +57,12 @@ reset-xcheck-rtl:
 
 reset-xcheck-netlist:
 	$(XCHECK) netlist
+
+# Bounded property runs on the two mutants that drop a reset of the swap path: they must
+# hold with the interface's 8-cycle reset and fail with a short one. About ten minutes,
+# outside CI.
+lost-resets:
+	tests/formal/run.sh
 
 # Unit benches. The phase bench and the partition's benches also run on faulty
 # copies of the RTL, each with a fault that the locked testbench misses, and must fail.

@@ -89,7 +89,8 @@ R22 is ``make signoff`` from a clean checkout at c86da84, whose only layout chan
 comment in the top's clock script: both levels passed with R20's checksums and figures.
 Its record also gives the unit benches that catch five of the eight mutant survivors of
 release 1.1, each failing on a copy of the RTL with that fault (the sixth is the phase
-accumulator's, R19), and why the other two (lost resets) are equivalent at the ports.
+accumulator's, R19), and why the other two (lost resets) are equivalent at the ports,
+with bounded property runs that check it.
 
 Mutants, coverage and random starts are in `r09_mutants_coverage.rst`_. The four-state
 reset run on both levels' netlists is `r10_reset_netlist.rst`_, and the hand-off views

@@ -11,7 +11,7 @@ The edit applies to every instance of the module, where the mutant changed one,
 and for mutant 18 to the sum of every lag, where the mutant changed one chain's.
 As a check that a copy carries the mutant's fault, the locked testbench's twelve
 runs must still pass on it, as they did on the mutant. The two lost resets were
-argued from the RTL.
+argued from the RTL and checked by bounded property runs.
 
 ======= ======= =========================================================== ==================================================
 Level   Mutant  Change                                                      Now
@@ -108,9 +108,39 @@ the pipeline, which resets at edge 4 in that mutant, so it is 0 after edge 5.
 Seen at the ports, both mutants are equivalent to the RTL for every reset that
 the interface allows, and no test can tell them apart. A reset of 5 cycles or
 fewer with a swap in flight could show mutant 104, and only a reset of one cycle
-mutant 94, since the rotator is reset from edge 5 as well. This was shown by
-reading the RTL, not by a tool. It corrects R09, which gave 3 cycles as the
-shortest reset that flushes these pipelines.
+mutant 94, since the rotator is reset from edge 5 as well. This corrects R09,
+which gave 3 cycles as the shortest reset that flushes these pipelines.
+
+``make lost-resets`` (``tests/formal/run.sh``) checks the flush with bounded
+property runs in SymbiYosys (Yices, with latches and gated clocks modelled) on the
+whole core with each mutant's reset dropped (``faulty_copy.py``, with the
+design's own concurrent assertions stripped, which the formal front end cannot
+read). From any state, the core runs for 4 cycles, ``rst_n`` is held low for the
+given number of cycles, and as each partition leaves reset the unreset register
+must hold 0. A further assertion requires all eight partitions to have left reset
+within the run's 24 cycles, so no run passes without reaching the check. The
+runs gave what the reading predicts:
+
+.. code-block:: text
+
+   pass  swap_pipe_8: holds with a reset of 8 cycles
+   pass  swap_pipe_6: holds with a reset of 6 cycles
+   pass  swap_pipe_5: fails with a reset of 5 cycles, as it must
+   pass  z_swap_8: holds with a reset of 8 cycles
+   pass  z_swap_2: holds with a reset of 2 cycles
+   pass  z_swap_1: fails with a reset of 1 cycles, as it must
+   pass  rtl_swap_pipe_1: holds with a reset of 1 cycles
+   pass  rtl_z_swap_1: holds with a reset of 1 cycles
+
+The eight runs go side by side and took 4 minutes together at b393921's RTL (13 to
+250 s each when run one after another). The script failed once on a bad input: with
+the design's assertions still in the copies, every run ended in an elaboration
+error and the script reported ``FAIL`` for each. The two failures give a trace
+at the first cycle out of reset (steps 23 and 15 of the solver, two steps a
+cycle). The runs check the register as the partition leaves reset. That the
+register's value during reset reaches only registers that are themselves reset
+(the interpolator's flag for the pipeline, the rotator for the flag) was read
+from the RTL and not checked by the runs.
 
 make signoff at c86da84
 -----------------------
@@ -147,5 +177,5 @@ What was not run
 
 The sign-off's mutant check runs the locked testbench, so it still counts these
 mutants as survivors; in the ``make signoff`` above it left the same eight as R21.
-The two lost resets were not checked by a tool, and no copy with either reset
-dropped was run, since no test within the interface's reset rule can show them.
+No simulation was run on a copy with either reset dropped, since no test within
+the interface's reset rule can show them; the property runs above stand in.

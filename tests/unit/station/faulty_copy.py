@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy rtl/ with one known fault, for showing that a unit bench catches it."""
+"""Copy rtl/ with one known fault, for showing that a bench or a property run catches it."""
 import pathlib
 import shutil
 import sys
@@ -89,23 +89,72 @@ FAULTS = {
       end
 """),
     ]),
+    # the delay line's swap pipeline without its reset
+    "swap_pipe_reset": ("delay_line.sv", [
+        ("""      swap_pipe <= '0;
+    end else begin""",
+         """    end else begin"""),
+        ("""      swap_pipe <= {swap_pipe[1:0], swap};
+    end
+  end""",
+         """    end
+    swap_pipe <= {swap_pipe[1:0], swap};
+  end"""),
+    ]),
+    # the interpolator's swap flag without its reset
+    "z_swap_reset": ("frac_interp.sv", [
+        ("""      z_swap <= 1'b0;
+    end else begin
+      z_strobe <= window_strobe;
+      z_swap <= window_swap;
+    end""",
+         """    end else begin
+      z_strobe <= window_strobe;
+    end
+    z_swap <= window_swap;"""),
+    ]),
 }
 
 
+def strip_assertions(text):
+    """Drop the concurrent assertions, which the formal front end cannot read."""
+    while "assert property" in text:
+        start = text.rindex("\n", 0, text.index("assert property")) + 1
+        depth = 0
+        end = start
+        while True:
+            char = text[end]
+            if char == "(":
+                depth += 1
+            elif char == ")":
+                depth -= 1
+            elif char == ";" and depth == 0:
+                break
+            end += 1
+        text = text[:start] + text[end + 1:].lstrip(" ")
+    return text
+
+
 def main():
-    if len(sys.argv) != 4 or sys.argv[1] not in FAULTS:
-        sys.exit(f"usage: faulty_copy.py {{{','.join(FAULTS)}}} RTL_DIR OUT_DIR")
-    name, source, target = sys.argv[1], pathlib.Path(sys.argv[2]), pathlib.Path(sys.argv[3])
-    file, edits = FAULTS[name]
+    arguments = [a for a in sys.argv[1:] if a != "--strip-assertions"]
+    strip = len(arguments) != len(sys.argv) - 1
+    if len(arguments) != 3 or arguments[0] not in list(FAULTS) + ["none"]:
+        sys.exit(f"usage: faulty_copy.py [--strip-assertions] {{{','.join(FAULTS)},none}} RTL_DIR OUT_DIR")
+    name, source, target = arguments[0], pathlib.Path(arguments[1]), pathlib.Path(arguments[2])
     if target.exists():
         shutil.rmtree(target)
     shutil.copytree(source, target)
-    text = (target / file).read_text()
-    for old, new in edits:
-        if text.count(old) != 1:
-            sys.exit(f"{name}: the text to change is not found once in {file}")
-        text = text.replace(old, new)
-    (target / file).write_text(text)
+    if name != "none":
+        file, edits = FAULTS[name]
+        text = (target / file).read_text()
+        for old, new in edits:
+            if text.count(old) != 1:
+                sys.exit(f"{name}: the text to change is not found once in {file}")
+            text = text.replace(old, new)
+        (target / file).write_text(text)
+    if strip:
+        for path in target.glob("*.sv"):
+            path.write_text(strip_assertions(path.read_text()))
 
 
 if __name__ == "__main__":
