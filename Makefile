@@ -59,8 +59,8 @@ reset-xcheck-netlist:
 	$(XCHECK) netlist
 
 # Bounded property runs on the two mutants that drop a reset of the swap path: they must
-# hold with the interface's 8-cycle reset and fail with a short one. About ten minutes,
-# outside CI.
+# hold with the interface's 8-cycle reset and down to the shortest reset that flushes
+# them, and fail below it. About four minutes, outside CI.
 lost-resets:
 	tests/formal/run.sh
 

@@ -112,8 +112,8 @@ mutant 94, since the rotator is reset from edge 5 as well. This corrects R09,
 which gave 3 cycles as the shortest reset that flushes these pipelines.
 
 ``make lost-resets`` (``tests/formal/run.sh``) checks the flush with bounded
-property runs in SymbiYosys (Yices, with latches and gated clocks modelled) on the
-whole core with each mutant's reset dropped (``faulty_copy.py``, with the
+property runs in SymbiYosys (Yices, with latches and gated clocks modelled, and
+``clk`` changing in every solver step, two steps a cycle) on the whole core with each mutant's reset dropped (``faulty_copy.py``, with the
 design's own concurrent assertions stripped, which the formal front end cannot
 read). From any state, the core runs for 4 cycles, ``rst_n`` is held low for the
 given number of cycles, and as each partition leaves reset the unreset register
@@ -132,12 +132,20 @@ runs gave what the reading predicts:
    pass  rtl_swap_pipe_1: holds with a reset of 1 cycles
    pass  rtl_z_swap_1: holds with a reset of 1 cycles
 
-The eight runs go side by side and took 4 minutes together at b393921's RTL (13 to
-250 s each when run one after another). The script failed once on a bad input: with
-the design's assertions still in the copies, every run ended in an elaboration
-error and the script reported ``FAIL`` for each. The two failures give a trace
-at the first cycle out of reset (steps 23 and 15 of the solver, two steps a
-cycle). The runs check the register as the partition leaves reset. That the
+The eight runs go side by side and took 17 s together. The two failures give a
+trace at the first cycle out of reset (steps 23 and 15 of the solver), and a copy
+of the harness with the check inverted failed at step 29, the first cycle out of
+an 8-cycle reset, so the check is reached. The script failed once on a bad input:
+with the design's assertions still in the copies, every run ended in an
+elaboration error and the script reported ``FAIL`` for each.
+
+The first version of the harness made its own clock from a global-clock
+attribute that the SystemVerilog front end does not take. The solver could then
+hold ``clk`` for any number of steps, so a run of 48 steps covered at most 24
+cycles rather than exactly 24. Its passes still held for every trace with a
+regular clock, and its results were the same, but the runs took 4 minutes. The
+clock is now a small Verilog module read by the front end that takes the
+attribute. The runs check the register as the partition leaves reset. That the
 register's value during reset reaches only registers that are themselves reset
 (the interpolator's flag for the pipeline, the rotator for the flag) was read
 from the RTL and not checked by the runs.

@@ -2,8 +2,9 @@
 # Bounded property runs for the two mutants that drop a reset of the swap path.
 # Each run starts from any state, resets the core for the given number of cycles
 # and checks the unreset register as each partition leaves reset. The mutants
-# must pass with the interface's 8-cycle reset and fail with a short one, and the
-# RTL must pass with a reset of one cycle. The eight runs go side by side.
+# must pass with the interface's 8-cycle reset and with the shortest reset that
+# still flushes them, and fail with one cycle less; the RTL must pass with a
+# reset of one cycle. The eight runs go side by side.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -33,7 +34,9 @@ multiclock on
 smtbmc yices
 
 [script]
-read_slang $files --top lost_resets -G RESET_CYCLES=$cycles -G REGISTER=$register
+read_slang $files --top lost_resets --empty-blackboxes -G RESET_CYCLES=$cycles -G REGISTER=$register
+read_verilog -formal -overwrite $root/tests/formal/formal_clock.v
+hierarchy -top lost_resets
 prep -top lost_resets
 SBY
   timeout 1800 sby -f "$work.sby" > "$work.log" 2>&1 &
