@@ -132,7 +132,8 @@ runs gave what the reading predicts:
    pass  rtl_swap_pipe_1: holds with a reset of 1 cycles
    pass  rtl_z_swap_1: holds with a reset of 1 cycles
 
-The eight runs go side by side and took 17 s together. The two failures give a
+The eight runs go side by side and took 17 s together, so ``make lost-resets`` is
+now a step of CI. The two failures give a
 trace at the first cycle out of reset (steps 23 and 15 of the solver), and a copy
 of the harness with the check inverted failed at step 29, the first cycle out of
 an 8-cycle reset, so the check is reached. The script failed once on a bad input:

@@ -150,14 +150,14 @@ everything that names them lives in `tools/`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, case check, unit benches, bench, coverage and mutants at both levels, partition flow with its checks, equivalence, early sign-off |
+| `make ci` | the test command: model tests, case check, unit benches, property runs, bench, coverage and mutants at both levels, partition flow with its checks, equivalence, early sign-off |
 | `make signoff` | both levels from a clean checkout to GDS, both whole sign-offs, flat timing with boundary skew, the port budget table, both scan flushes, random starts, reset runs and targets; summary in `build/signoff_all/summary.txt` |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, and SDC for each mode and corner that loads without the sign-off tool), a manifest, and their read-back against sign-off |
 | `make bench`, `make bench-starts` | the twelve testbench runs on the RTL, from reset and from random and all-ones states |
 | `make reset-xcheck` | four-state runs on the RTL and both synthesized netlists: no control unknown after reset |
 | `make cases` | write `tests/cases/` again from the reference model |
 | `make unit` | the unit benches of the front end, the partition, its lag chains and the top's units, and the phase, partition and lag chain benches on faulty copies of the RTL, which must fail |
-| `make lost-resets` | bounded property runs (SymbiYosys with Yices, outside CI) on the two mutants that drop a reset of the swap path: they hold with the interface's 8-cycle reset and down to the shortest reset that flushes them, and fail below it |
+| `make lost-resets` | bounded property runs (SymbiYosys with Yices) on the two mutants that drop a reset of the swap path: they hold with the interface's 8-cycle reset and down to the shortest reset that flushes them, and fail below it |
 | `make final-station`, `make views-station` | the partition to GDS and its views |
 | `make core`, `make flat-core` | the top to GDS, and flat timing of both levels |
 | `make budget-table`, `make record-flat` | the port budget table in `build/flat/`, and the copy of it and of the flat timing reports into `runs/flat/` for a run record |
