@@ -13,21 +13,18 @@ As a check that a copy carries the mutant's fault, the locked testbench's twelve
 runs must still pass on it, as they did on the mutant. The two lost resets were
 argued from the RTL and checked by bounded property runs.
 
-======= ======= =========================================================== ==================================================
-Level   Mutant  Change                                                      Now
-======= ======= =========================================================== ==================================================
-xf_core 16      bit 3 of ``phase + rate`` inverted (``phase_nco``)          caught by the phase bench (R19)
-xf_core 18      bit 13 of the pre-accumulator's real sum inverted            caught by the new lag chain bench
-                (``lag_chain``)
-xf_core 19      ``!hold`` stuck at 1 in ``fetch_go`` (``acc_bank``)         caught by the partition bench (``groups``)
-xf_core 27      ``!ram_we`` stuck at 1 in ``read_return`` (``acc_bank``)    caught by a new activity check
-xf_core 91      bit 0 of ``drain_chain`` inverted in every cycle without a    caught by a new activity check
-                dump (``acc_bank``)
-xf_core 104     ``swap_pipe`` not reset (``delay_line``)                    equivalent under the interface's reset rule
-xf_station 94   ``z_swap`` not reset (``frac_interp``)                      equivalent under the interface's reset rule
-xf_station 110  bit 1 of ``drain_tap`` inverted in every cycle without a     caught by a new activity check
-                dump (``acc_bank``)
-======= ======= =========================================================== ==================================================
+==========  ======  ==============================================================================  ===========================================
+Level       Mutant  Change                                                                          Now
+==========  ======  ==============================================================================  ===========================================
+xf_core     16      bit 3 of ``phase + rate`` inverted (``phase_nco``)                              caught by the phase bench (R19)
+xf_core     18      bit 13 of the pre-accumulator's real sum inverted (``lag_chain``)               caught by the new lag chain bench
+xf_core     19      ``!hold`` stuck at 1 in ``fetch_go`` (``acc_bank``)                             caught by the partition bench (``groups``)
+xf_core     27      ``!ram_we`` stuck at 1 in ``read_return`` (``acc_bank``)                        caught by a new activity check
+xf_core     91      bit 0 of ``drain_chain`` inverted in every cycle without a dump (``acc_bank``)  caught by a new activity check
+xf_core     104     ``swap_pipe`` not reset (``delay_line``)                                        equivalent under the interface's reset rule
+xf_station  94      ``z_swap`` not reset (``frac_interp``)                                          equivalent under the interface's reset rule
+xf_station  110     bit 1 of ``drain_tap`` inverted in every cycle without a dump (``acc_bank``)    caught by a new activity check
+==========  ======  ==============================================================================  ===========================================
 
 What was added
 --------------
