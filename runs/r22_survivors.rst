@@ -176,7 +176,9 @@ flow's build keys take in, so both levels' layouts were built again. One
 ``make check-checksums`` on that build found all 16 files that the sign-off reads
 equal to R20's, and ``scripts/report_figures.py`` gave every figure of
 ``signoff_figures.txt``. CI passed at c86da84 in a fresh clone with an empty
-``HOME``, 9 steps in 16 minutes (the unit step 39 s).
+``HOME``, 9 steps in 16 minutes (the unit step 39 s), and at 0105c18, with the
+property runs as a step of their own, 10 steps in 16 minutes (the unit step 36 s
+and the property runs 16 s).
 
 What was not run
 ----------------
