@@ -40,9 +40,10 @@ levels and every step, and so did run R22 at c86da84. The figures that the sign-
 logs do not show are in `runs/signoff_figures.txt`, from R20. Commits after 714c69a
 change no RTL, constraint or sign-off file, and in the layout scripts only a comment
 (c86da84, built in R22 to the same checksums): they mend and extend the unit benches
-(a8bbc91, bb7f7ac, 525f6c1, 16d42c6) and add them to CI, build the benches and scan
-flushes with the simulator's own command (635d46c, 007230d), add the checksum and
-figure records, and add run records and notes.
+(a8bbc91, bb7f7ac, 525f6c1, 16d42c6) and add them to CI, add property runs for two
+mutants (029ea5b, a0d3896, in CI from 0105c18), build the benches and scan flushes
+with the simulator's own command (635d46c, 007230d), add the checksum and figure
+records, and add run records and notes.
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
