@@ -127,7 +127,6 @@ module lag_chain_tb;
   int  dumps_checked = 0;
   int  odd_intervals = 0;
   int  stopped_cycles = 0;
-  int  interval = 0;
   int  since_restart = 0;
   bit  dumped = 1'b0;
   bit  restart_due = 1'b0;
