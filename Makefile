@@ -60,7 +60,8 @@ reset-xcheck-netlist:
 
 # Bounded property runs on the two mutants that drop a reset of the swap path: they must
 # hold with the interface's 8-cycle reset and down to the shortest reset that flushes
-# them, and fail below it. About 20 seconds; a step of CI.
+# them, and fail below it; beside them, a fan-out check shows that each register reaches
+# only registers that the same reset holds. About 30 seconds; a step of CI.
 lost-resets:
 	tests/formal/run.sh
 

@@ -143,10 +143,39 @@ hold ``clk`` for any number of steps, so a run of 48 steps covered at most 24
 cycles rather than exactly 24. Its passes still held for every trace with a
 regular clock, and its results were the same, but the runs took 4 minutes. The
 clock is now a small Verilog module read by the front end that takes the
-attribute. The runs check the register as the partition leaves reset. That the
-register's value during reset reaches only registers that are themselves reset
-(the interpolator's flag for the pipeline, the rotator for the flag) was read
-from the RTL and not checked by the runs.
+attribute. The runs check the register as the partition leaves reset.
+
+Fan-out check, added after R22
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs alone leave one step of the argument to reading: while the partition is
+in reset, the mutant's register may hold another value than the RTL's, and the
+two designs reach the same state at the end of the reset only if no other state
+takes that value in. ``tests/formal/reset_fanout.py`` now checks that step on
+each mutant's core, flattened by Yosys with its synchronous resets folded into
+the registers (``proc; flatten; opt_clean; opt_dff``): from the register's
+outputs through logic alone, in each of the eight partitions, every register
+reached must be reached only at its data input and must have a synchronous reset
+ahead of its enable, driven by the same partition's ``rst_q``; no output, latch,
+memory, black box or other state may be reached. With the runs, which show the
+register equal to the RTL's in the first cycle out of reset, the mutant and the
+RTL then hold the same state from that cycle on, for any start and any reset that
+the interface allows. ``make lost-resets`` runs it beside the property runs
+(30 s for all, on 15 cores):
+
+.. code-block:: text
+
+   pass  fan-out of u_delay_line.swap_pipe on the swap_pipe_reset copy: reaches only 1 register(s), each reset by rst_q: u_frac_interp.z_swap ($sdff) (in each partition)
+   pass  fan-out of u_frac_interp.z_swap on the z_swap_reset copy: reaches only 1 register(s), each reset by rst_q: u_fringe_rotator.sample_swap ($sdff) (in each partition)
+   pass  fan-out of u_delay_line.swap_pipe on the z_swap_reset copy fails, as it must: reaches u_station0.u_frac_interp.z_swap ($dff), which has no synchronous reset ahead of its enable
+
+The third line is the check's bad input: on the copy whose interpolator flag has
+lost its reset, the pipeline's only reader is a register without one, and the
+check fails. The first netlist written left every reset as a multiplexer ahead
+of a plain register, since ``opt_dff`` ran before the flattened port connections
+were cleaned, and the check then failed on the RTL too; the netlist is now
+cleaned first. The check reads the structure of the RTL as Yosys elaborates it,
+not the synthesized netlist.
 
 make signoff at c86da84
 -----------------------

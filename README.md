@@ -139,8 +139,9 @@ Weak points, each with its record in `runs/`:
   pipeline in the delay line or of the swap flag in the interpolator, and are
   equivalent at the ports for every reset that the interface allows: bounded
   property runs (`make lost-resets`) show the register flushed from any state by
-  the interface's 8-cycle reset, and down to 6 and 2 cycles, but not by 5 and 1;
-  that its value cannot reach other state during reset was read from the RTL (R22).
+  the interface's 8-cycle reset, and down to 6 and 2 cycles, but not by 5 and 1,
+  and a fan-out check on each mutant's flattened core shows that during the reset
+  the register reaches only a register that the same reset holds (R22 record).
 
 ## Using the repository
 
@@ -158,7 +159,7 @@ everything that names them lives in `tools/`.
 | `make reset-xcheck` | four-state runs on the RTL and both synthesized netlists: no control unknown after reset |
 | `make cases` | write `tests/cases/` again from the reference model |
 | `make unit` | the unit benches of the front end, the partition, its lag chains and the top's units, and the phase, partition and lag chain benches on faulty copies of the RTL, which must fail |
-| `make lost-resets` | bounded property runs (SymbiYosys with Yices) on the two mutants that drop a reset of the swap path: they hold with the interface's 8-cycle reset and down to the shortest reset that flushes them, and fail below it |
+| `make lost-resets` | bounded property runs (SymbiYosys with Yices) on the two mutants that drop a reset of the swap path: they hold with the interface's 8-cycle reset and down to the shortest reset that flushes them, and fail below it; a fan-out check shows that during the reset each register reaches only a register that the same reset holds |
 | `make final-station`, `make views-station` | the partition to GDS and its views |
 | `make core`, `make flat-core` | the top to GDS, and flat timing of both levels |
 | `make budget-table`, `make record-flat` | the port budget table in `build/flat/`, and the copy of it and of the flat timing reports into `runs/flat/` for a run record |
