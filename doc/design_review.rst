@@ -221,7 +221,8 @@ Implementation runs
        under the derates (-46.6 ps).
      - medium
      - The budget follows the routed top, whose scan nets are repeated at
-       about 0.5 ps per um: 700 ps on each side.
+       about 0.5 ps per um: 700 ps on each side, later re-split to 680 ps
+       (DR-30).
      - Runs R04 and R06; flat timing in run R05.5.
    * - DR-20
      - From an all-ones start, ``cmd_tready`` can be high in the first cycle
@@ -415,7 +416,7 @@ first layouts showed.
      - Partition layout and hold-buffer count, run R17.
    * - DR-36
      - Laid out against the new partition views, the top's timing-driven
-       placement drew the hub's reset register 49 um east, towards the
+       placement drew the hub's reset register 48 um east, towards the
        packetizer that it also releases, and two broadcast registers towards
        their source, so the wires to the farthest copy's ``rst_n`` and
        ``bc_in`` pins came to 247, 232 and 228 um against the 225 um that

@@ -592,8 +592,9 @@ Weak points
 
 - Hold margins are thin: +3.2 ps in the partition and +5.8 ps at the top at
   sign-off, +5.2 ps in flat timing (run R18).
-- The top's closest setup path is in the model engine; it moved between +6 and
-  +20 ps over the layouts of the closure work (run R12).
+- The top's closest setup path is in the model engine, at +62.7 ps at SS in
+  run R18. Over the layouts of the closure work before release 1.0 it moved
+  between +6 and +20 ps from one layout to the next (run R12).
 - Over the workload's integrations alone a partition draws 17.95 mW, above the
   plan's 15 mW (run R17). Budget the chip's supply for that figure if the
   correlator integrates without pause.

@@ -513,7 +513,7 @@ pins, so the top asks no hold time of them and their minimum output delay is
 
 The minimum input delay is 0, since the fastest spine flop (35 ps at FF) with the shortest wire,
 less the 30 ps skew, still arrives after the partition's mean clock. The minimum output delay is
--40 ps, the hold time of a spine flop at FF (9 ps) plus the 30 ps skew.
+-40 ps, the hold time of a spine flop at FF (9 ps) plus the 30 ps skew, rounded up.
 
 The numbers stand once, in ``signoff/xf_station.toml``, and the partition's SDC applies
 them. The top is laid out against a budget view of the routed partition, whose input setup

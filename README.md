@@ -29,21 +29,22 @@ against 125.0. `signoff/pending` holds no row.
 
 ## Targets and measured results
 
-All figures are from run R18, `make signoff` at commit 714c69a (records in
-`runs/`, sign-off excerpts in `runs/signoff_*.txt`, flat timing reports and
-the budget table in `runs/flat/`). Run R17, the working build of the same
-layouts, gave the same figures, and so did run R20, which built 714c69a again on a
-new machine; a second build there gave the same checksums of every file that the
-sign-off reads (`runs/checksums.txt`), and so did run R21, `make signoff` from a
-clean checkout at 695f382 with the simulator's own bench builds, which passed both
-levels and every step, and so did run R22 at c86da84. The figures that the sign-off
-logs do not show are in `runs/signoff_figures.txt`, from R20. Commits after 714c69a
-change no RTL, constraint or sign-off file, and in the layout scripts only a comment
-(c86da84, built in R22 to the same checksums): they mend and extend the unit benches
-(a8bbc91, bb7f7ac, 525f6c1, 16d42c6) and add them to CI, add property runs for two
-mutants (029ea5b, a0d3896, in CI from 0105c18), build the benches and scan flushes
-with the simulator's own command (635d46c, 007230d), add the checksum and figure
-records, and add run records and notes.
+Figures are from run R18, `make signoff` at commit 714c69a, unless a row names
+another run (records in `runs/`, sign-off excerpts in `runs/signoff_*.txt`, flat
+timing reports and the budget table in `runs/flat/`). The same layouts were built
+again from clean checkouts in runs R20 (714c69a, on a new machine), R21 (695f382)
+and R22 (c86da84). Each passed both levels and every step with R18's figures and
+with the same checksums of every file that the sign-off reads
+(`runs/checksums.txt`). The figures that the sign-off logs do not show are in
+`runs/signoff_figures.txt`, from R20.
+
+Commits after 714c69a change no RTL, constraint or sign-off file. In the layout
+scripts they change only a comment (c86da84, built in R22). They mend and extend
+the unit benches (a8bbc91, bb7f7ac, 525f6c1, 16d42c6) and add them to CI, add
+property runs for two mutants (029ea5b, a0d3896, in CI from 0105c18) and a fan-out
+check beside them (91d5c0f), build the benches and scan flushes with the
+simulator's own command (635d46c, 007230d), and add checksum and figure records,
+run records and notes.
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
@@ -59,11 +60,11 @@ records, and add run records and notes.
 | Throughput 640 lag products per cycle | 640, from the packets of the workload run | sign-off goals |
 | Outline frozen: partition at most 10,280 um2, top at most 99,000 um2 | 10,279 um2 (66.096 x 155.52 um), 98,997 um2 (290.304 x 341.01 um) | sign-off goals |
 | Partition 56% starting utilization, about 1:2.5 | 55.75%, 1:2.35 (grid-limited) | `make targets` (R20) |
-| Channels at most 10 um | 6.048 um channels, 3.888 um end strips | `make targets` |
-| SLVT at most 25% of cells | 0% at both levels | `make targets` |
-| Broadcast and frame strobe equal, at most 5 cycles | broadcast 3 stages and strobe 2 to every partition, traced in the netlists | `make targets` |
+| Channels at most 10 um | 6.048 um channels, 3.888 um end strips | `make targets` (R20) |
+| SLVT at most 25% of cells | 0% at both levels | `make targets` (R20) |
+| Broadcast and frame strobe equal, at most 5 cycles | broadcast 3 stages and strobe 2 to every partition, traced in the netlists | `make targets` (R20) |
 | Static IR drop at most 3% per rail (0.75% + 2.25%) | partition 0.18%, top 1.06%; 1.25% with each level's worst rail added, 1.24% on VSS rail by rail | sign-off, `make targets` (R20) |
-| Clock gating throughout | both SRAM clocks and 16 register groups of the partition, 26 at the top | plan, Power |
+| Clock gating throughout | both SRAM clocks and 16 register groups of the partition, 26 at the top | R17 |
 | Scan chains | 4 per partition, 36 at the top, every flop flushed in simulation through both levels' final netlists | `make scan-shift-station`, `make scan-shift-core` |
 | Hold buffers (closure) | 475 in the partition, 190 in the top | R17, counted again on R20 |
 
@@ -117,9 +118,10 @@ Weak points, each with its record in `runs/`:
   accesses, so the saving is an estimate and likely smaller in silicon (R17).
 - Hold margins are thin: +3.2 ps in the partition and +5.8 ps at the top
   at sign-off, +5.2 ps flat (R17, R18).
-- The top's closest setup path is in `model_engine` (`sum_high_q` and the
-  `g_pending` clock-gate enables); it moved between +6 and +20 ps over the
-  layouts of the closure series (R12).
+- The top's closest setup path is in `model_engine`: `sum_high_q` at +62.7 ps
+  at SS, with the `g_pending` clock-gate enables next at +79.8 ps (R18). Over the
+  layouts of the closure series before release 1.0 it moved between +6 and
+  +20 ps from one layout to the next (R12).
 - The partitions' clock pins are balanced against the top again on extracted
   wires after routing, because they came out 7 to 15 ps late there after being
   balanced on the tree's estimated wires, by a different amount in each copy
