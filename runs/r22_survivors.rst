@@ -207,8 +207,9 @@ equal to R20's, and ``scripts/report_figures.py`` gave every figure of
 ``signoff_figures.txt``. CI passed at c86da84 in a fresh clone with an empty
 ``HOME``, 9 steps in 16 minutes (the unit step 39 s), and at 0105c18, with the
 property runs as a step of their own, 10 steps in 16 minutes (the unit step 36 s
-and the property runs 16 s), and again at 28fdf85, the last commit of this record's
-test changes, in 17 minutes.
+and the property runs 16 s), and again at 28fdf85 and at 05d7df9, in 17 and
+16 minutes. With the fan-out check added, CI passed at b28ef3f, 10 steps in 16
+minutes (the property runs and the fan-out check 28 s).
 
 What was not run
 ----------------
