@@ -320,6 +320,21 @@ module front_tb;
   int total_cycles;
   int jump_list [$];
 
+  // Commit points, in phases of the smp_q register: the integer delay is taken
+  // from the shadow at phase 3,904 of the frame before, the fraction at phase 3,
+  // the phase and rate at phase 4. A shadow value set in cycle c stands for a
+  // bus write in phase c-1.
+  localparam int DELAY_TAKE = 3904;
+  localparam int FRAC_TAKE = 3;
+  localparam int NCO_TAKE = 4;
+  int line_phase;
+  int staged_delay = DELAY_MIN;
+  int frac_at;
+  int nco_at;
+  int delay_at;
+  int commits_on_time [3];
+  int commits_late [3];
+
   function automatic int random_delay();
     return DELAY_MIN + int'($urandom_range(DELAY_MAX - DELAY_MIN));
   endfunction
@@ -363,10 +378,36 @@ module front_tb;
     rate_shadow = rate;
   endtask
 
+  // Each field is written in the last cycle that still meets its commit point
+  // or in the first that misses it, with a new value each time.
+  task automatic write_near_commits();
+    if (cycle == frac_at) begin
+      delay_shadow[15:13] = delay_shadow[15:13] + 3'($urandom_range(1, 7));
+      if (frac_at == frames[$].start + FRAC_TAKE) commits_on_time[0]++;
+      else commits_late[0]++;
+    end
+    if (cycle == nco_at) begin
+      phase_shadow = $urandom;
+      rate_shadow = 32'(int'($urandom_range(2 ** 21)) - 2 ** 20);
+      if (nco_at == frames[$].start + NCO_TAKE) commits_on_time[1]++;
+      else commits_late[1]++;
+    end
+    if (cycle == delay_at) begin
+      int delay;
+      delay = random_delay();
+      if (delay == int'(delay_shadow[12:0])) begin
+        delay = delay == DELAY_MAX ? DELAY_MIN : delay + 1;
+      end
+      delay_shadow[12:0] = 13'(delay);
+      if (delay_at == frames[$].start + DELAY_TAKE) commits_on_time[2]++;
+      else commits_late[2]++;
+    end
+  endtask
+
   task automatic start_frame();
     frame_t fr;
     fr.start = cycle;
-    fr.delay = int'(delay_shadow[12:0]);
+    fr.delay = staged_delay;
     fr.frac = int'(delay_shadow[15:13]);
     fr.phase = phase_shadow;
     fr.rate = rate_shadow;
@@ -494,7 +535,10 @@ module front_tb;
 
       if (cycle == next_strobe) begin
         start_frame();
-        write_at = cycle + 70 + int'($urandom_range(1000));
+        write_at = test == "commits" ? -1 : cycle + 70 + int'($urandom_range(1000));
+        frac_at = cycle + FRAC_TAKE + int'($urandom_range(1));
+        nco_at = cycle + NCO_TAKE + int'($urandom_range(1));
+        delay_at = cycle + DELAY_TAKE + int'($urandom_range(1));
         if (frame_count < regular_from) begin
           case ($urandom_range(3))
             0: next_strobe = cycle + 1 + int'($urandom_range(3));
@@ -509,12 +553,46 @@ module front_tb;
       if (cycle == write_at) begin
         write_shadows();
       end
+
+      if (test == "commits") begin
+        write_near_commits();
+      end
+
+      // what the frames take at their commit points
+      for (int i = 0; i < frames.size(); i++) begin
+        if (cycle == frames[i].start + FRAC_TAKE) begin
+          frames[i].frac = int'(delay_shadow[15:13]);
+        end
+        if (cycle == frames[i].start + NCO_TAKE) begin
+          frames[i].phase = phase_shadow;
+          frames[i].rate = rate_shadow;
+        end
+      end
+      if (!rst_n) begin
+        line_phase = 0;
+        staged_delay = DELAY_MIN;
+      end else begin
+        if (!strobe_q && line_phase == DELAY_TAKE) begin
+          staged_delay = int'(delay_shadow[12:0]);
+        end
+        line_phase = strobe_q ? 1 : (line_phase + 1) % 4096;
+      end
     end
 
     $display("test %s seed %0d", test, seed);
     $display("checks: window %0d, z %0d, corrected %0d, flag cycles %0d", window_checks, z_checks, out_checks, flag_checks);
     $display("frames checked %0d, delay jumps up %0d down %0d, largest %0d", checked_frames, jumps_up, jumps_down, largest_jump);
     $display("fractions seen %b, quadrants seen %b", fracs_seen, quadrants_seen);
+    if (test == "commits") begin
+      $display("writes at the commit point and one cycle after: fraction %0d and %0d, phase and rate %0d and %0d, integer delay %0d and %0d",
+               commits_on_time[0], commits_late[0], commits_on_time[1], commits_late[1], commits_on_time[2], commits_late[2]);
+      for (int i = 0; i < 3; i++) begin
+        if (commits_on_time[i] < 5 || commits_late[i] < 5) begin
+          errors++;
+          $display("FAIL too few writes at a commit point");
+        end
+      end
+    end
     $display("z zero %0d, v_re zero %0d, v_im zero %0d, |v_re| >= 256 %0d, |v_im| >= 256 %0d", z_zero, re_zero, im_zero, re_large, im_large);
     if (errors == 0 && out_checks >= MIN_CHECKS) begin
       $display("BENCH PASS");
