@@ -428,3 +428,70 @@ first layouts showed.
        placement.
      - Pin plan target (``make targets``), port budget table, runs R17 and
        R18.
+
+Interface review
+----------------
+
+After release 1.1 the interface specification was read against the RTL, port
+by port and register by register, with partition-level simulations of the
+delay commit. The RTL matched it apart from the rows below, where the document
+stated a commit point wrongly or left out what a testbench needs. The document
+was corrected. The RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-37
+     - The register table gave every ``DELAY``, ``PHASE`` and ``RATE`` field
+       as copied at ``frm_strobe``. A ``DELAY`` write in phase 4,000 of
+       frame 1 reached the fraction of frame 2 but not its integer delay,
+       which came in frame 3, since the integer delay is taken in phase
+       3,904 of the frame before.
+     - medium
+     - The table gives each commit point in partition phases (integer delay
+       3,904 of the frame before, fraction 3, phase and rate 4,
+       ``CHAIN_CFG`` 8 in swap frames), and the text gives the last write
+       that meets each.
+     - Front-end unit bench, ``test=commits``, which writes each field in
+       the last cycle that meets its commit point or the first that misses
+       it, and fails on copies that take the integer delay one cycle early
+       or late (``make unit``).
+   * - DR-38
+     - The latency of ``bc_out`` was given only as a fixed number of
+       cycles, and nothing said that it is undefined after reset, while the
+       rotator's phase and rate and the delay line's words are not yet
+       loaded.
+     - low
+     - 6 cycles from the ``smp_data`` register, on a stream delayed by
+       D + 1 + f/8 samples, undefined after reset until the first frame
+       start and the delay line's first writes, which the start rule keeps
+       out of every integration.
+     - Front-end unit bench (every test).
+   * - DR-39
+     - The interface gave the start decision's phase but not its
+       conditions, so a first mark at R+100 predicted a start at S(2),
+       which is 8,292 cycles after R, where the core starts at S(3). It
+       called a configuration packet after the deadline late also while
+       stopped, where every target is taken, and "half the range" left the
+       boundary open.
+     - medium
+     - The table of requests gives the three start conditions and limits
+       the late rule to a running or decided core. Targets 1 to 2^31-1
+       frames or 1 to 2^15-1 integrations ahead have not started.
+     - ``test=earliest`` (start at exactly 8,320 cycles, on a configuration
+       taken while stopped), ``test=packets`` (deadlines). The exact
+       half-range boundary is read from the RTL and not run.
+   * - DR-40
+     - A fetch from ``rd_addr`` above 112 was not said to wrap, and words
+       80 to 127 of a bank, which are never written, were not mentioned.
+     - low
+     - A fetch past word 127 continues at word 0, and words 80 to 127 read
+       back undefined. The top fetches only from c·LAGS, so no fetch of the
+       core wraps.
+     - Read from the RTL (``acc_bank``, ``packetizer``). No run.

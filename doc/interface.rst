@@ -183,16 +183,16 @@ one cycle with ``reg_wen`` high and is taken by the partition whose
 ``station_id`` equals ``reg_addr[7:5]``. ``reg_addr[4:0]`` selects the register.
 There is no read-back.
 
-===== =============== ======== =============================================
-Index Name            Commit   Fields
-===== =============== ======== =============================================
-0     ``CHAIN_CFG``   swap     bits 4c+3:4c chain c (concatenation, source),
-                               bit 20 run
-1     ``DELAY``       strobe   bits 12:0 integer delay, bits 15:13 fraction
-                               index
-2     ``PHASE``       strobe   phase at the first sample of the frame
-3     ``RATE``        strobe   phase rate per sample
-===== =============== ======== =============================================
+===== =============== ========================= =============================================
+Index Name            Commit (partition phase)  Fields
+===== =============== ========================= =============================================
+0     ``CHAIN_CFG``   8, in swap frames only    bits 4c+3:4c chain c (concatenation, source),
+                                                bit 20 run
+1     ``DELAY``       integer 3,904 of the      bits 12:0 integer delay, bits 15:13 fraction
+                      frame before, fraction 3  index
+2     ``PHASE``       4                         phase at the first sample of the frame
+3     ``RATE``        4                         phase rate per sample
+===== =============== ========================= =============================================
 
 A write to any other index is ignored. Register-bus phases are counted at the
 partition's input registers: a write made in top phase p is in the partition's
@@ -200,11 +200,19 @@ partition's input registers: a write made in top phase p is in the partition's
 sample of phase p. The engine writes station s's ``DELAY`` at phase 68+8s,
 ``RATE`` at 70+8s and ``PHASE`` at 72+8s, and the configuration writes station
 s's ``CHAIN_CFG`` at phase 1,089+s. Each register has a shadow, which the
-bus writes, and an active copy. ``CHAIN_CFG`` is copied at ``frm_swap``, the
-others at every ``frm_strobe``, each at the point in the pipeline where the
-first sample of the new frame arrives. Reset values: ``CHAIN_CFG`` 0 (stopped,
-every chain single on source 0), ``DELAY`` integer 320 and fraction 0,
-``PHASE`` 0, ``RATE`` 0.
+bus writes, and an active copy, into which the shadow is copied in the
+partition phase that the table gives. ``CHAIN_CFG`` is copied only in frames
+that begin with ``frm_swap``, the others in every frame. The integer delay for
+a frame is taken from the shadow in phase 3,904 of the frame before, when the
+delay line fetches the words for the new read position, and takes over with
+the frame's first sample. A write in phase p is in the shadow from phase p+1,
+so a write to the integer delay in phase 3,904 or later misses the next frame,
+and a write to the fraction in phase 3 or later waits for the frame after.
+Reset values of the shadows: ``CHAIN_CFG`` 0 (stopped, every chain single on
+source 0), ``DELAY`` integer 320 and fraction 0, ``PHASE`` 0, ``RATE`` 0. The
+active ``CHAIN_CFG`` and integer delay reset to the same values. The active
+fraction, phase and rate have no reset and are first loaded at the first
+frame start after reset.
 
 Partition ports
 ---------------
@@ -243,9 +251,14 @@ register), so ``frm_strobe`` is high at the partition's input register in the
 cycle that holds the first sample of a frame. ``frm_strobe`` is also high at
 frames started by an aligning or realigning mark, and ``frm_swap`` never is.
 ``rd_data`` and ``rd_valid`` are 0 from the first cycle after the partition's
-reset, whatever state it powered up in. ``bc_out`` carries the
-corrected sample a fixed number of cycles after its input sample, the same in
-every partition. The hub returns every partition's ``bc_out`` to all eight
+reset, whatever state it powered up in. ``bc_out`` holds a corrected sample
+6 cycles after the partition's ``smp_data`` register holds the input sample
+of the same index, in every partition, and the stream that it carries is
+delayed by D + 1 + f/8 samples (the plan's Delay and interpolation section).
+After reset ``bc_out`` is undefined until the rotator has loaded the phase and
+rate at a frame start and the delay line has written the samples that it
+reads. No integration includes that time, since the start rule requires at
+least 8,320 cycles from reset to the first integration. The hub returns every partition's ``bc_out`` to all eight
 ``bc_in`` ports one register later, so all eight streams reach the chains of
 every partition on the same cycle.
 
@@ -258,7 +271,9 @@ before the bank's final drain write is held until that write, so no word
 without its last dump is ever returned. A fetch whose ``rd_en`` reaches the
 partition's port register no earlier than the cycle before ``frm_swap`` reads
 the integration that ends at that swap. ``rd_addr[6:0]`` selects the word
-within the bank and bit 7 is ignored. The first word comes 6 cycles after
+within the bank and bit 7 is ignored. A fetch that runs past word 127
+continues at word 0. Words 80 to 127 are never written and read back
+undefined. The first word comes 6 cycles after
 ``rd_en`` at the port, then one word a cycle unless a drain holds the SRAM. Words are 32-bit real in 31:0 and
 32-bit imaginary in 63:32, and chain c's lag tap k (k = 0 to LAGS-1) lies at
 word c·LAGS+k.
@@ -333,11 +348,19 @@ Configuration packet and a boundary             A packet for the integration tha
                                                 taken if its last beat is accepted before S(F-1).
                                                 The top writes the partitions' shadows in phases
                                                 1,088 to 1,151 of frame F-1, and all eight commit at
-                                                the same ``frm_swap``. A later one is late.
+                                                the same ``frm_swap``. While an integration runs or
+                                                a start has been decided, a later one is late. While
+                                                stopped, every target number is taken.
 Two configuration packets                       One pending slot. The later packet replaces the
                                                 pending one. No count.
-Start and the frame schedule                    The start is decided at phase 3,968 of frame F-1 for
-                                                a start at S(F). After that marks are not acted on.
+Start and the frame schedule                    A pending configuration packet with run set starts
+                                                the first integration at the first S(F) for which,
+                                                at phase 3,968 of frame F-1, its last beat was
+                                                accepted before S(F-1), S(F) is at least 8,320
+                                                cycles after R (the first cycle of ``rst_n`` high),
+                                                and all eight stations hold models, loaded since the
+                                                last realignment, that take effect at frame F or
+                                                earlier. After the decision marks are not acted on.
 Packetizer fetch and the drain                  The drain has the SRAM port. A fetch waits for free
                                                 cycles and never splits a drain.
 Readout and the next bank swap                  No fetch starts in the 128 cycles before a
@@ -372,8 +395,10 @@ Model packet for a frame whose deadline has     Dropped, counted as late. The de
 passed                                          so a target at or before the next frame is late.
                                                 Before the first mark the frame number is -1, so a
                                                 packet for frame 0 is late. Frame numbers compare
-                                                modulo 2^32 and integration numbers modulo 2^16: a
-                                                target 1 to half the range ahead has not started.
+                                                modulo 2^32 and integration numbers modulo 2^16. A
+                                                target 1 to 2^31-1 frames, or 1 to 2^15-1
+                                                integrations, ahead has not started. One exactly
+                                                half the range ahead has.
 Configuration packet for an integration that    Dropped, counted as late. While integration I runs or
 has started or whose deadline has passed        is decided, a packet naming N is late when
                                                 (N - I) mod 2^16 is 0 or at least 2^15, or is 1 once

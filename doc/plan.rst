@@ -266,8 +266,8 @@ staged fetch.
 Every frame, whether or not the delay changes, the integer delay for the next
 frame is taken from the ``DELAY`` shadow at phase 3,904, and the same three
 words for the next frame's read position are fetched into a second window,
-which takes over at the frame boundary. A write to the integer delay after
-phase 3,904 therefore misses the next frame. The engine's window ends at
+which takes over at the frame boundary. A write to the integer delay in
+phase 3,904 or later therefore misses the next frame. The engine's window ends at
 phase 1,087, so it never does this.
 
 The lower limit of the delay comes from the staged fetch. The word after the
