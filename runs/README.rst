@@ -46,6 +46,7 @@ R21    xf_station sign-off    24,542       +28.2     0        +3.2   -        0 
 R21    xf_core    sign-off    11,745       +62.7     0        +5.8   -        0     2,772        `r20_rebuild.rst`_
 R22    xf_station sign-off    24,542       +28.2     0        +3.2   -        0     4,345        `r22_survivors.rst`_
 R22    xf_core    sign-off    11,745       +62.7     0        +5.8   -        0     2,772        `r22_survivors.rst`_
+R23    xf_station unit bench  -            -         -        -      -        -     -            `r23_interface.rst`_
 ====== ========== =========== ============ ========= ======== ====== ======== ===== ============ ===========================
 
 R05 rows give flat timing (both levels' netlists with every copy's parasitics),
@@ -92,6 +93,11 @@ release 1.1, each failing on a copy of the RTL with that fault (the sixth is the
 accumulator's, R19), and why the other two (lost resets) are equivalent at the ports,
 with bounded property runs that check it.
 
+R23 read the interface specification against the RTL. It corrected the register
+table's commit points and added what a testbench needs about ``bc_out``, the start
+and the fetch (review rows DR-37 to DR-40), and a front-end test of the commit
+points that fails on copies taking the integer delay one cycle early or late.
+
 Mutants, coverage and random starts are in `r09_mutants_coverage.rst`_. The four-state
 reset run on both levels' netlists is `r10_reset_netlist.rst`_, and the hand-off views
 and their read-back are `r11_handoff.rst`_; the hand-off SDCs that load without the
@@ -123,3 +129,4 @@ the figures of the last whole sign-off run of each level.
 .. _r19_checks.rst: r19_checks.rst
 .. _r20_rebuild.rst: r20_rebuild.rst
 .. _r22_survivors.rst: r22_survivors.rst
+.. _r23_interface.rst: r23_interface.rst
