@@ -456,8 +456,8 @@ was corrected. The RTL is unchanged.
      - medium
      - The table gives each commit point in partition phases (integer delay
        3,904 of the frame before, fraction 3, phase and rate 4,
-       ``CHAIN_CFG`` 8 in swap frames), and the text gives the last write
-       that meets each.
+       ``CHAIN_CFG`` 7 in swap frames, each the phase in which the shadow is
+       read), and the text gives the last write that meets each.
      - Front-end unit bench, ``test=commits``, which writes each field in
        the last cycle that meets its commit point or the first that misses
        it, and fails on copies that take the integer delay one cycle early

@@ -186,7 +186,7 @@ There is no read-back.
 ===== =============== ========================= =============================================
 Index Name            Commit (partition phase)  Fields
 ===== =============== ========================= =============================================
-0     ``CHAIN_CFG``   8, in swap frames only    bits 4c+3:4c chain c (concatenation, source),
+0     ``CHAIN_CFG``   7, in swap frames only    bits 4c+3:4c chain c (concatenation, source),
                                                 bit 20 run
 1     ``DELAY``       integer 3,904 of the      bits 12:0 integer delay, bits 15:13 fraction
                       frame before, fraction 3  index
@@ -200,14 +200,17 @@ partition's input registers: a write made in top phase p is in the partition's
 sample of phase p. The engine writes station s's ``DELAY`` at phase 68+8s,
 ``RATE`` at 70+8s and ``PHASE`` at 72+8s, and the configuration writes station
 s's ``CHAIN_CFG`` at phase 1,089+s. Each register has a shadow, which the
-bus writes, and an active copy, into which the shadow is copied in the
-partition phase that the table gives. ``CHAIN_CFG`` is copied only in frames
-that begin with ``frm_swap``, the others in every frame. The integer delay for
+bus writes, and an active copy. The table gives the partition phase in which
+the shadow is read for the commit, and the new value is in effect from the
+next phase (``CHAIN_CFG`` from phase 8, when the integration's first sample is
+in the ``bc_in`` register). ``CHAIN_CFG`` is committed only in frames that
+begin with ``frm_swap``, the others in every frame. The integer delay for
 a frame is taken from the shadow in phase 3,904 of the frame before, when the
 delay line fetches the words for the new read position, and takes over with
 the frame's first sample. A write in phase p is in the shadow from phase p+1,
 so a write to the integer delay in phase 3,904 or later misses the next frame,
-and a write to the fraction in phase 3 or later waits for the frame after.
+a write to the fraction in phase 3 or later waits for the frame after, and a
+``CHAIN_CFG`` write in phase 7 or later of a swap frame waits for the next swap.
 Reset values of the shadows: ``CHAIN_CFG`` 0 (stopped, every chain single on
 source 0), ``DELAY`` integer 320 and fraction 0, ``PHASE`` 0, ``RATE`` 0. The
 active ``CHAIN_CFG`` and integer delay reset to the same values. The active
