@@ -65,13 +65,14 @@ reset-xcheck-netlist:
 lost-resets:
 	tests/formal/run.sh
 
-# Unit benches. The phase bench and the partition's benches also run on faulty
-# copies of the RTL, each with a fault that the locked testbench misses, and must fail.
+# Unit benches. The front end's, the partition's and the top's benches also run on
+# faulty copies of the RTL, each with a fault that the locked testbench misses, and must fail.
 unit:
 	tests/unit/front/run.sh
 	tests/unit/station/run.sh
 	tests/unit/station/faults.sh
 	tests/unit/top/run.sh
+	tests/unit/top/faults.sh
 
 # bench, coverage and mutants under the sign-off command, one folder a run
 function-station:

@@ -137,6 +137,7 @@ module model_engine_tb;
     logic [7:0]  addr;
     logic [31:0] data;
     int          frame;
+    int          frame_start;
   } write_t;
 
   real    period_ns = 0.941;
@@ -244,9 +245,12 @@ module model_engine_tb;
           if (ref_state[s].delay[31:19] < 13'(DELAY_MIN) || ref_state[s].delay[31:19] > 13'(DELAY_MAX)) begin
             ref_clamps++;
           end
-          ref_writes.push_back('{addr: {3'(s), REG_DELAY}, data: delay_word(ref_state[s].delay), frame: ref_frame});
-          ref_writes.push_back('{addr: {3'(s), REG_RATE}, data: ref_state[s].phase_rate, frame: ref_frame});
-          ref_writes.push_back('{addr: {3'(s), REG_PHASE}, data: ref_state[s].phase, frame: ref_frame});
+          ref_writes.push_back('{addr: {3'(s), REG_DELAY}, data: delay_word(ref_state[s].delay), frame: ref_frame,
+                                 frame_start: ref_start});
+          ref_writes.push_back('{addr: {3'(s), REG_RATE}, data: ref_state[s].phase_rate, frame: ref_frame,
+                                 frame_start: ref_start});
+          ref_writes.push_back('{addr: {3'(s), REG_PHASE}, data: ref_state[s].phase, frame: ref_frame,
+                                 frame_start: ref_start});
         end
       end
 
@@ -282,18 +286,19 @@ module model_engine_tb;
       write_t want;
       int partition_phase;
       writes_seen++;
-      partition_phase = cycle - 3 - ref_start;
       if (ref_writes.size() == 0) begin
         $error("unexpected write %h %h at cycle %0d", reg_addr, reg_wdata, cycle);
         errors++;
       end else begin
         want = ref_writes.pop_front();
+        // A realignment does not stop a pass, so its phase counts from the frame of its read.
+        partition_phase = cycle - 3 - want.frame_start;
         if (want.addr != reg_addr || want.data != reg_wdata) begin
           $error("write %h %h, expected %h %h (frame %0d)", reg_addr, reg_wdata, want.addr, want.data, want.frame);
           errors++;
         end
-        if (want.frame != ref_frame || partition_phase < 64 || partition_phase > 1087) begin
-          $error("write at phase %0d of frame %0d, for frame %0d", partition_phase, ref_frame, want.frame + 1);
+        if (partition_phase < 64 || partition_phase > 1087) begin
+          $error("write at phase %0d of frame %0d, for frame %0d", partition_phase, want.frame, want.frame + 1);
           errors++;
         end
       end
@@ -345,6 +350,19 @@ module model_engine_tb;
     end
   endtask
 
+  // a model packet and the late events that it raises
+  task automatic send_model_judged(input int station, input logic [31:0] target, input int want_late,
+                                   input int last_cycle);
+    int late_before;
+    late_before = dut_late;
+    send_model(station, target, 32'd1000 << 19, 0, 0, 0, last_cycle);
+    repeat (16) @(negedge clk);
+    if (dut_late - late_before != want_late) begin
+      $error("model packet for frame %0d: late %0d, expected %0d", target, dut_late - late_before, want_late);
+      errors++;
+    end
+  endtask
+
   function automatic int frame_start(input int first, input int number);
     return first + number * FRAME_CYCLES;
   endfunction
@@ -355,6 +373,7 @@ module model_engine_tb;
 
   initial begin
     int s0;
+    int first_cut;
     reference_reset();
 
     // reset, a mark at R+3 that is not seen yet, then the first mark 100 cycles after R
@@ -397,6 +416,23 @@ module model_engine_tb;
     mark_start = cycle + 2;
     wait_until(frame_start(mark_start, 3) + 300);
 
+    // a target half the frame range ahead is late, one frame less is taken
+    send_model_judged(6, 32'(ref_frame) + 32'h8000_0000, 1, frame_start(mark_start, 3) + 400);
+    send_model_judged(7, 32'(ref_frame) + 32'h7fff_ffff, 0, frame_start(mark_start, 3) + 500);
+
+    // every station loaded for the frame after next, then a mark at phase 64, 65 or 66
+    // of the frame before it, around the read; the loaded flags are checked at phase 200
+    first_cut = frame_start(mark_start, 3);
+    for (int cut = 64; cut <= 66; cut++) begin
+      for (int s = 0; s < STATIONS; s++) begin
+        send_model(s, 32'(ref_frame + 2), {13'(1000 + 100 * s), 19'd0}, 0, 32'(s) << 28, 32'd1 << 16,
+                   first_cut + 1000 + 10 * s);
+      end
+      mark_start = frame_start(first_cut, 1) + cut;
+      wait_until(mark_start + 300);
+      first_cut = mark_start;
+    end
+
     if (ref_writes.size() != 0) begin
       $error("%0d writes missing", ref_writes.size());
       errors++;
@@ -406,7 +442,7 @@ module model_engine_tb;
       errors++;
     end
     $display("writes %0d, late %0d, clamped %0d", writes_seen, dut_late, dut_clamps);
-    if (errors == 0 && writes_seen == 24 * ref_reads && ref_reads == 13 && ref_late == 4 && ref_clamps >= 8) begin
+    if (errors == 0 && writes_seen == 24 * ref_reads && ref_reads == 18 && ref_late == 13 && ref_clamps >= 8) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");

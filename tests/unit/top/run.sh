@@ -1,16 +1,17 @@
 #!/bin/sh
 # Build and run the top's unit testbenches in the simulator
-# (default: cmd_parser model_engine run_control packetizer)
+# (default: cmd_parser model_engine run_control packetizer); RTL_DIR and UNIT_OUT take a faulty copy
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
-out=build/top/unit
+rtl=${RTL_DIR:-rtl}
+out=${UNIT_OUT:-build/top/unit}
 mkdir -p "$out"
 
 compile=${SIM_COMPILE:?set SIM_COMPILE to the simulator command for two-state builds, or run through make}
 names=${*:-cmd_parser model_engine run_control packetizer}
-files="$(ls rtl/*_pkg.sv) $(ls rtl/*.sv | grep -v '_pkg\.sv$') $(ls tb/cells/*.sv)"
+files="$(ls $rtl/*_pkg.sv) $(ls $rtl/*.sv | grep -v '_pkg\.sv$') $(ls tb/cells/*.sv)"
 
 failed=0
 for name in $names; do

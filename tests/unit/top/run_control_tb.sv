@@ -270,6 +270,19 @@ module run_control_tb;
     end
   endtask
 
+  // a configuration packet and the late events that it raises
+  task automatic send_config_judged(input config_t c, input int last_cycle, input int want_late);
+    int late_before;
+    late_before = late_seen;
+    send_config(c, last_cycle);
+    repeat (16) @(negedge clk);
+    if (late_seen - late_before != want_late) begin
+      $error("integration %0d named in phase %0d: late %0d, expected %0d", c.number,
+             (last_cycle - mark_base) % FRAME_CYCLES, late_seen - late_before, want_late);
+      errors++;
+    end
+  endtask
+
   function automatic config_t make_config(input logic run, input int frames, input int number);
     config_t c;
     c.run = run;
@@ -322,6 +335,9 @@ module run_control_tb;
     // 100 runs frames 2 and 3, then 101 runs on with the same configuration
     swaps_expected.push_back('{cycle: s_of(4), run: 1'b1, chains: opening.chains});
     readouts_expected.push_back('{cycle: s_of(4), number: 16'd100, length: opening.length, chains: opening.chains});
+    // half the number range ahead is late, one less is taken and waits
+    send_config_judged(make_config(1'b1, 1, 100 + 'h8000), s_of(2) + 500, 1);
+    send_config_judged(make_config(1'b1, 1, 100 + 'h7fff), s_of(2) + 600, 0);
     // late: a target that has started, and one that has passed
     send_config(make_config(1'b1, 1, 100), s_of(3) + 100);
     send_config(make_config(1'b1, 1, 90), s_of(3) + 200);
@@ -337,8 +353,8 @@ module run_control_tb;
     swaps_expected.push_back('{cycle: s_of(7), run: 1'b0, chains: closing.chains});
     readouts_expected.push_back('{cycle: s_of(7), number: 16'd102, length: following.length, chains: following.chains});
     finish_case(s_of(9));
-    if (late_seen != 3) begin
-      $error("late packets %0d, expected 3", late_seen);
+    if (late_seen != 4) begin
+      $error("late packets %0d, expected 4", late_seen);
       errors++;
     end
 
@@ -392,8 +408,24 @@ module run_control_tb;
     readouts_expected.push_back('{cycle: s_of(2), number: 16'd40, length: opening.length, chains: opening.chains});
     finish_case(s_of(3) + 100);
 
+    // a packet for the decided integration is judged as for a stopped core in phase 3,968,
+    // and is late from the next cycle. We start integration 0, so that judging the packet
+    // against the state left by reset, instead of as stopped, also makes it late.
+    for (int decide_offset = 3968; decide_offset <= 3969; decide_offset++) begin
+      start_case(200);
+      loaded <= '1;
+      opening = make_config(1'b1, 1, 0);
+      send_config(opening, s_of(0) + 100);
+      swaps_expected.push_back('{cycle: s_of(2), run: 1'b1, chains: opening.chains});
+      send_config_judged(opening, s_of(1) + decide_offset, decide_offset == 3969 ? 1 : 0);
+      send_config(make_config(1'b0, 1, 1), s_of(2) - 40);
+      swaps_expected.push_back('{cycle: s_of(3), run: 1'b0, chains: opening.chains});
+      readouts_expected.push_back('{cycle: s_of(3), number: 16'd0, length: opening.length, chains: opening.chains});
+      finish_case(s_of(4) + 100);
+    end
+
     $display("swaps %0d, readouts %0d, late %0d", swaps_seen, readouts_seen, late_seen);
-    if (errors == 0 && swaps_seen == 12 && readouts_seen == 7 && late_seen == 3) begin
+    if (errors == 0 && swaps_seen == 16 && readouts_seen == 9 && late_seen == 5) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
