@@ -1,8 +1,9 @@
 #!/bin/sh
-# Each fault below survived the sign-off's mutant runs with the locked testbench
-# (the chain select's in two readings of its report). The partition's unit benches
-# must fail on a copy of the RTL with that fault, with the message given, or they
-# do not cover it.
+# Each fault below passes the locked testbench. The first six survived the
+# sign-off's mutant runs (the chain select's in two readings of its report), and
+# the last four change what the partition's ports show. The partition's unit
+# benches must fail on a copy of the RTL with that fault, with the message given,
+# or they do not cover it.
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -33,4 +34,8 @@ check read_return groups "drain datapath clocked with no drain"
 check drain_chain groups "drain select moved in two cycles in a row"
 check drain_chain_steps groups "BENCH FAIL cycle [0-9]*: integration [0-9]* word"
 check drain_tap groups "drain select moved in two cycles in a row"
+check delay_alias groups "bc_out does not follow smp_data with the reset model"
+check commit_bypass commits "BENCH FAIL cycle [0-9]*: integration 1 word [0-9]*: got"
+check swap_edge fetches "integration [0-9]* word [0-9]*, fetched one cycle before frm_swap: got"
+check fetch_wrap fetches "integration [0-9]* word [0-9]*, fetched from rd_addr 120: got"
 exit $status

@@ -89,6 +89,26 @@ FAULTS = {
       end
 """),
     ]),
+    # index 17 also writes DELAY
+    "delay_alias": ("station_regs.sv", [
+        ("if (selected && reg_addr[4:0] == REG_DELAY) begin",
+         "if (selected && reg_addr[3:0] == REG_DELAY[3:0]) begin"),
+    ]),
+    # the run bit committed from a write in the commit cycle
+    "commit_bypass": ("station_regs.sv", [
+        ("run <= cfg_shadow[RUN_BIT];",
+         "run <= (selected && reg_addr[4:0] == REG_CHAIN_CFG) ? reg_wdata[RUN_BIT] : cfg_shadow[RUN_BIT];"),
+    ]),
+    # a fetch in the cycle before the port swap starts on the old bank
+    "swap_edge": ("acc_bank.sv", [
+        ("(fetch_pending && !hold && !swap_early)",
+         "(fetch_pending && !hold)"),
+    ]),
+    # the fetch word counter stops at 127
+    "fetch_wrap": ("acc_bank.sv", [
+        ("fetch_word <= fetch_word + 7'd1;",
+         "fetch_word <= (fetch_word == 7'd127) ? 7'd127 : fetch_word + 7'd1;"),
+    ]),
     # the delay line's swap pipeline without its reset
     "swap_pipe_reset": ("delay_line.sv", [
         ("""      swap_pipe <= '0;

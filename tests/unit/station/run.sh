@@ -1,6 +1,7 @@
 #!/bin/sh
 # Build the partition's unit testbenches in the simulator and run their tests
-# (default: groups restart reset chains); RTL_DIR and UNIT_OUT take a faulty copy
+# (default: groups restart reset commits fetches chains); RTL_DIR and UNIT_OUT
+# take a faulty copy
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -10,7 +11,7 @@ out=${UNIT_OUT:-build/station/unit}
 mkdir -p "$out"
 
 compile=${SIM_COMPILE:?set SIM_COMPILE to the simulator command for two-state builds, or run through make}
-names=${*:-groups restart reset chains}
+names=${*:-groups restart reset commits fetches chains}
 files="$(ls $rtl/*_pkg.sv) $(ls $rtl/*.sv | grep -v '_pkg\.sv$') $(ls tb/cells/*.sv)"
 
 # build one bench top, once

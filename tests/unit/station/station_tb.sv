@@ -77,6 +77,11 @@ module station_tb;
   logic [31:0] config_at_frame [64];
   bit          config_write [64];
   int          readout_offset [64];
+  int          commit_phase [64];
+  logic [31:0] commit_config [64];
+  int          swap_fetch_lead [64];
+  int          swap_fetch_integration [64];
+  bit          wrap_fetches [64];
 
   // integrations
   int          integration_count = 0;
@@ -243,45 +248,66 @@ module station_tb;
     end
   end
 
-  // one fetch per chain of an integration, each checked word by word
+  // One fetch from address, checked against an integration's sums. A fetch runs
+  // on from word 127 to word 0, and words from WORDS to 127 are never written,
+  // so only the words below WORDS are compared.
+  task automatic fetch(input int number, input logic [7:0] address, input string note, output int compared);
+    int received;
+    int waited;
+    @(negedge clk);
+    fetching = 1'b1;
+    rd_en = 1'b1;
+    rd_addr = address;
+    @(negedge clk);
+    rd_en = 1'b0;
+    rd_addr = $urandom;
+    received = 0;
+    waited = 0;
+    compared = 0;
+    while (received < LAGS && waited < FETCH_TIMEOUT) begin
+      @(negedge clk);
+      waited++;
+      if (rd_valid) begin
+        int w;
+        w = (int'(address[6:0]) + received) % 128;
+        if (w < WORDS) begin
+          logic [63:0] want;
+          want = {32'(expected_im[number][w]), 32'(expected_re[number][w])};
+          if (rd_data !== want) begin
+            fail($sformatf("integration %0d word %0d%s: got %h, expected %h", number, w, note, rd_data, want));
+          end
+          compared++;
+        end
+        received++;
+      end
+    end
+    if (received < LAGS) begin
+      fail($sformatf("integration %0d fetch from %0d%s: %0d words of %0d", number, address, note, received, LAGS));
+    end
+    @(negedge clk);
+    fetching = 1'b0;
+  endtask
+
+  // one fetch per chain of an integration
   task automatic readout(input int number);
     for (int c = 0; c < CHAINS; c++) begin
-      int received;
-      int waited;
-      @(negedge clk);
-      fetching = 1'b1;
-      rd_en = 1'b1;
-      rd_addr = 8'(c * LAGS);
-      @(negedge clk);
-      rd_en = 1'b0;
-      rd_addr = $urandom;
-      received = 0;
-      waited = 0;
-      while (received < LAGS && waited < FETCH_TIMEOUT) begin
-        @(negedge clk);
-        waited++;
-        if (rd_valid) begin
-          logic [63:0] want;
-          want = {32'(expected_im[number][c*LAGS+received]), 32'(expected_re[number][c*LAGS+received])};
-          if (rd_data !== want) begin
-            fail($sformatf("integration %0d word %0d: got %h, expected %h", number, c * LAGS + received, rd_data,
-                           want));
-          end
-          received++;
-          words_checked++;
-        end
-      end
-      if (received < LAGS) begin
-        fail($sformatf("integration %0d chain %0d: %0d words of %0d", number, c, received, LAGS));
-      end
-      @(negedge clk);
-      fetching = 1'b0;
+      int compared;
+      fetch(number, 8'(c * LAGS), "", compared);
+      words_checked += compared;
     end
+  endtask
+
+  // a fetch that runs past word 127, and one with bit 7 of rd_addr set
+  task automatic wrap_readout(input int number);
+    int compared;
+    fetch(number, 8'(128 - LAGS / 2), $sformatf(", fetched from rd_addr %0d", 128 - LAGS / 2), compared);
+    fetch(number, 8'(128 + LAGS), $sformatf(", fetched from rd_addr %0d", 128 + LAGS), compared);
   endtask
 
   // Delay of bc_out against smp_data with the reset model (D = 320, fraction 0,
   // phase 0): the real code of c[n] is x[n-321], so the match gives the
-  // front end's latency.
+  // front end's latency. bc_out must follow the smp_data register by 6 cycles,
+  // so a latency other than 6 also shows a delay other than 320.
   task automatic calibrate();
     int found;
     found = -1;
@@ -299,6 +325,7 @@ module station_tb;
     end else begin
       front_latency = found - 322;
       $display("front end latency %0d cycles", front_latency);
+      if (front_latency != 6) fail($sformatf("front end latency %0d cycles, not 6", front_latency));
     end
   endtask
 
@@ -335,6 +362,27 @@ module station_tb;
     reg_wen = 1'b1;
     reg_addr = {station, index};
     reg_wdata = data;
+    @(negedge clk);
+    reg_wen = 1'b0;
+    reg_addr = $urandom;
+    reg_wdata = $urandom;
+  endtask
+
+  // Writes that no register of this partition takes, back to back: every index
+  // from 4 to 31 of this station and every index of the others. The data is an
+  // integer delay of 1,024 and a quarter turn of phase, so a write that lands
+  // moves bc_out away from the reset model.
+  task automatic stray_writes();
+    for (int address = 0; address < 256; address++) begin
+      logic [7:0] bus_address;
+      bus_address = 8'(address);
+      if (bus_address[7:5] != station_id || bus_address[4:0] > REG_RATE) begin
+        @(negedge clk);
+        reg_wen = 1'b1;
+        reg_addr = bus_address;
+        reg_wdata = 32'h4000_0400;
+      end
+    end
     @(negedge clk);
     reg_wen = 1'b0;
     reg_addr = $urandom;
@@ -391,6 +439,13 @@ module station_tb;
     end
   endtask
 
+  task automatic add_integration(input int frame, input int length, input logic [31:0] cfg);
+    start_index[integration_count] = first_frame + frame * FRAME_CYCLES;
+    end_index[integration_count] = first_frame + (frame + length) * FRAME_CYCLES - 1;
+    integration_config[integration_count] = cfg;
+    integration_count++;
+  endtask
+
   // The front end settles over the first frame boundary, and the first
   // integration starts at START_FRAME.
   task automatic schedule();
@@ -400,6 +455,66 @@ module station_tb;
       swap_frame[i] = 1'b0;
       config_write[i] = 1'b0;
       readout_offset[i] = -1;
+      commit_phase[i] = -1;
+      swap_fetch_lead[i] = 0;
+      wrap_fetches[i] = 1'b0;
+    end
+    if (test_name == "commits") begin
+      // integration 0
+      config_write[START_FRAME-1] = 1'b1;
+      config_at_frame[START_FRAME-1] = make_config(1'b1, 5'b00000);
+      swap_frame[START_FRAME] = 1'b1;
+      add_integration(START_FRAME, 1, config_at_frame[START_FRAME-1]);
+      readout_offset[START_FRAME+1] = 0;
+
+      // A stop written in phase 7 of the swap frame misses the commit, so
+      // integration 1 runs, and it is committed at the next swap.
+      config_write[START_FRAME] = 1'b1;
+      config_at_frame[START_FRAME] = make_config(1'b1, 5'b01110);
+      swap_frame[START_FRAME+1] = 1'b1;
+      add_integration(START_FRAME + 1, 1, config_at_frame[START_FRAME]);
+      commit_phase[START_FRAME+1] = 7;
+      commit_config[START_FRAME+1] = make_config(1'b0, 5'b11110);
+      swap_frame[START_FRAME+2] = 1'b1;
+      readout_offset[START_FRAME+2] = 0;
+
+      // stopped for a frame, then integration 2 from a start written in phase 6
+      swap_frame[START_FRAME+3] = 1'b1;
+      commit_phase[START_FRAME+3] = 6;
+      commit_config[START_FRAME+3] = make_config(1'b1, 5'b10100);
+      add_integration(START_FRAME + 3, 1, commit_config[START_FRAME+3]);
+      config_write[START_FRAME+3] = 1'b1;
+      config_at_frame[START_FRAME+3] = make_config(1'b0, 5'b00000);
+      swap_frame[START_FRAME+4] = 1'b1;
+      readout_offset[START_FRAME+4] = 0;
+      frames = START_FRAME + 5;
+      return;
+    end
+    if (test_name == "fetches") begin
+      // one-frame integrations 0 to 2, then a stop
+      for (int i = 0; i < 3; i++) begin
+        config_write[START_FRAME+i-1] = 1'b1;
+        config_at_frame[START_FRAME+i-1] = make_config(1'b1, 5'($urandom));
+        swap_frame[START_FRAME+i] = 1'b1;
+        add_integration(START_FRAME + i, 1, config_at_frame[START_FRAME+i-1]);
+      end
+      config_write[START_FRAME+2] = 1'b1;
+      config_at_frame[START_FRAME+2] = make_config(1'b0, 5'b00000);
+      swap_frame[START_FRAME+3] = 1'b1;
+      readout_offset[START_FRAME+1] = 0;
+      wrap_fetches[START_FRAME+1] = 1'b1;
+
+      // The fetch with rd_en one cycle before frm_swap reads the integration
+      // that ends there, so it waits for the final drain. One a cycle earlier
+      // still reads the last completed integration.
+      swap_fetch_lead[START_FRAME+2] = 1;
+      swap_fetch_integration[START_FRAME+2] = 1;
+      readout_offset[START_FRAME+2] = 400;
+      swap_fetch_lead[START_FRAME+3] = 2;
+      swap_fetch_integration[START_FRAME+3] = 1;
+      readout_offset[START_FRAME+3] = 400;
+      frames = START_FRAME + 4;
+      return;
     end
     if (test_name == "reset") begin
       // Two integrations run into a reset during the final drain of the first,
@@ -484,6 +599,8 @@ module station_tb;
 
     repeat (20) @(negedge clk);
     rst_n = 1'b1;
+    stray_writes();
+    if (cycle >= first_frame) fail("stray writes run into the first frame");
 
     // front end latency from the reset model, before the first integration
     fork
@@ -493,6 +610,26 @@ module station_tb;
       end
     join_none
 
+    // Fetches at a bank swap. rd_en and frm_swap each pass one port register,
+    // so they are as far apart there as at the ports.
+    for (int frame = 0; frame < frames; frame++) begin
+      if (swap_fetch_lead[frame] > 0) begin
+        automatic int lead = swap_fetch_lead[frame];
+        automatic int number = swap_fetch_integration[frame];
+        automatic int chain = $urandom_range(0, CHAINS - 1);
+        automatic int issue = first_frame + frame * FRAME_CYCLES - lead;
+        automatic string note = (lead == 1) ? ", fetched one cycle before frm_swap" :
+                                              $sformatf(", fetched %0d cycles before frm_swap", lead);
+        fork
+          begin
+            int compared;
+            wait (cycle == issue);
+            fetch(number, 8'(chain * LAGS), note, compared);
+          end
+        join_none
+      end
+    end
+
     readouts = 0;
     for (int frame = 0; frame < frames; frame++) begin
       int frame_start;
@@ -501,13 +638,20 @@ module station_tb;
       if (readout_offset[frame] >= 0) begin
         automatic int number = readouts;
         automatic int delay = readout_offset[frame];
+        automatic bit wrap = wrap_fetches[frame];
         fork
           begin
             repeat (delay) @(negedge clk);
             readout(number);
+            if (wrap) wrap_readout(number);
           end
         join_none
         readouts++;
+      end
+      // reg_wen beside the sample of that phase
+      if (commit_phase[frame] >= 0) begin
+        wait (cycle == frame_start + commit_phase[frame]);
+        write_register(station_id, REG_CHAIN_CFG, commit_config[frame]);
       end
       if (frame == reset_frame) begin
         // a fetch held for the final drain, then a reset in the drain
