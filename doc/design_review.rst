@@ -461,7 +461,8 @@ was corrected. The RTL is unchanged.
      - Front-end unit bench, ``test=commits``, which writes each field in
        the last cycle that meets its commit point or the first that misses
        it, and fails on copies that take the integer delay one cycle early
-       or late (``make unit``).
+       or late; the partition bench's ``test=commits`` for ``CHAIN_CFG``
+       in phases 6 and 7 (``make unit``).
    * - DR-38
      - The latency of ``bc_out`` was given only as a fixed number of
        cycles, and nothing said that it is undefined after reset, while the
@@ -482,11 +483,13 @@ was corrected. The RTL is unchanged.
        boundary open.
      - medium
      - The table of requests gives the three start conditions and limits
-       the late rule to a running or decided core. Targets 1 to 2^31-1
-       frames or 1 to 2^15-1 integrations ahead have not started.
+       the late rule to a running or decided core. A model packet for frame
+       F is taken when (F - G) mod 2^32 is 2 to 2^31-1 (G the current
+       frame), and a packet accepted in the decision's phase stays pending.
      - ``test=earliest`` (start at exactly 8,320 cycles, on a configuration
-       taken while stopped), ``test=packets`` (deadlines). The exact
-       half-range boundary is read from the RTL and not run.
+       taken while stopped), ``test=packets`` (deadlines), and the top's
+       unit benches for both half-range boundaries and the packet in phase
+       3,968 (``make unit``, with faulty copies that each must fail).
    * - DR-40
      - A fetch from ``rd_addr`` above 112 was not said to wrap, and words
        80 to 127 of a bank, which are never written, were not mentioned.
@@ -494,4 +497,20 @@ was corrected. The RTL is unchanged.
      - A fetch past word 127 continues at word 0, and words 80 to 127 read
        back undefined. The top fetches only from c·LAGS, so no fetch of the
        core wraps.
-     - Read from the RTL (``acc_bank``, ``packetizer``). No run.
+     - Partition unit bench (``make unit``), with a faulty copy that
+       stops at word 127 and must fail.
+   * - DR-41
+     - A fetch was said to read the bank of the last completed integration.
+       After a ``frm_swap`` that starts an integration from the stopped
+       state the banks change again, so a fetch there returned integration
+       0 where integration 1 had completed last. Whether ``frm_swap`` in the
+       fetch rule was counted at the pin or at its port register was open.
+     - low
+     - A fetch reads the bank that the last ``frm_swap`` closed, which
+       after such a swap holds older contents. The top never fetches
+       there. The rule counts both signals at their port registers, and an
+       earlier fetch reads the bank that the swap before closed.
+     - Partition unit bench, ``test=fetches`` (one and two cycles before
+       ``frm_swap``). The fetch after a start from the stopped state was
+       shown by a partition-level run outside the benches and is not in a
+       bench.

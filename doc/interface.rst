@@ -266,14 +266,20 @@ least 8,320 cycles from reset to the first integration. The hub returns every pa
 every partition on the same cycle.
 
 A readout fetch starts with a one-cycle ``rd_en`` and returns ``LAGS`` words,
-from ``rd_addr`` upwards, out of the bank of the last completed integration.
+from ``rd_addr`` upwards, out of the bank that the last ``frm_swap`` closed,
+which holds the integration that ended there. The banks change at every
+``frm_swap``, also at one that starts an integration after a stop, so a fetch
+after such a swap returns the older contents of a bank that no integration has
+filled since. The top never fetches then, since it drops what is left of a
+readout 128 cycles before the next ``frm_swap``.
 Each word comes with one cycle of ``rd_valid``, in address order, with idle
 cycles between words wherever the drain holds the SRAM port. The top issues a
 new fetch only after the last word of the previous one. A fetch that arrives
 before the bank's final drain write is held until that write, so no word
-without its last dump is ever returned. A fetch whose ``rd_en`` reaches the
-partition's port register no earlier than the cycle before ``frm_swap`` reads
-the integration that ends at that swap. ``rd_addr[6:0]`` selects the word
+without its last dump is ever returned. A fetch whose ``rd_en`` is in the
+partition's port register in the cycle before ``frm_swap`` is in its own port
+register, or later, reads the integration that ends at that swap. An earlier
+fetch reads the bank that the swap before it closed. ``rd_addr[6:0]`` selects the word
 within the bank and bit 7 is ignored. A fetch that runs past word 127
 continues at word 0. Words 80 to 127 are never written and read back
 undefined. The first word comes 6 cycles after
@@ -398,16 +404,18 @@ Model packet for a frame whose deadline has     Dropped, counted as late. The de
 passed                                          so a target at or before the next frame is late.
                                                 Before the first mark the frame number is -1, so a
                                                 packet for frame 0 is late. Frame numbers compare
-                                                modulo 2^32 and integration numbers modulo 2^16. A
-                                                target 1 to 2^31-1 frames, or 1 to 2^15-1
-                                                integrations, ahead has not started. One exactly
-                                                half the range ahead has.
+                                                modulo 2^32: a packet for frame F is taken when
+                                                (F - G) mod 2^32 is 2 to 2^31-1, with G the
+                                                current frame, and is late otherwise.
 Configuration packet for an integration that    Dropped, counted as late. While integration I runs or
 has started or whose deadline has passed        is decided, a packet naming N is late when
                                                 (N - I) mod 2^16 is 0 or at least 2^15, or is 1 once
                                                 the last frame of I has begun. While stopped every
                                                 target number is taken, and a packet accepted in
                                                 phase 3,968 itself is judged as for a stopped core.
+                                                A start decided in that phase takes the packet that
+                                                was pending before it, and the new packet stays
+                                                pending until a later one replaces it.
 Frame mark off schedule, or missing             Counted. Realigns the counter only while stopped
                                                 and before a start is decided.
 Integer delay outside 320 to 7,935              The engine clamps it to the range for that frame and
