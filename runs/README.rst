@@ -94,9 +94,11 @@ accumulator's, R19), and why the other two (lost resets) are equivalent at the p
 with bounded property runs that check it.
 
 R23 read the interface specification against the RTL. It corrected the register
-table's commit points and added what a testbench needs about ``bc_out``, the start
-and the fetch (review rows DR-37 to DR-40), and a front-end test of the commit
-points that fails on copies taking the integer delay one cycle early or late.
+table's commit points and added what a testbench needs about ``bc_out``, the start,
+the deadlines and the fetch (review rows DR-37 to DR-41). Of fifteen one-line faults
+at the specification's edges, eight passed every bench and the locked testbench;
+the front-end, partition and top unit benches now catch each of them, and a faulty
+copy of each must fail in ``make unit``.
 
 Mutants, coverage and random starts are in `r09_mutants_coverage.rst`_. The four-state
 reset run on both levels' netlists is `r10_reset_netlist.rst`_, and the hand-off views

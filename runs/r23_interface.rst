@@ -1,5 +1,5 @@
-R23: interface specification against the RTL, and the commit points
-====================================================================
+R23: interface specification against the RTL, and the benches at its edges
+==========================================================================
 
 After release 1.1 the interface specification was read against the RTL, port by
 port and register by register. The ports, packet formats, parser errors, reset
@@ -41,10 +41,74 @@ wrong delay:
 to fail on each, so ``make unit`` and CI run it. The other front-end tests passed
 unchanged with the bench's new commit model.
 
-Not run: the half-range boundary of the frame and integration comparisons (a
-target exactly 2^31 frames or 2^15 integrations ahead counts as started) and the
-wrap of a fetch past word 127 were read from the RTL. The core never fetches
-across word 127, since the packetizer starts each fetch at c·LAGS.
+Faults at the specification's edges
+-----------------------------------
+
+To find more statements that no test pins down, fifteen one-line faults were
+made in copies of the RTL, each moving one edge of the interface specification
+by a cycle or one boundary value. Every copy ran through the unit benches and,
+where those missed it, all twelve runs of the locked testbench. Eight passed
+both. A directed bench outside the repository showed that each of the eight
+changes what the ports show, so none is equivalent:
+
+================ =================================== ==============================================
+Fault            Edit                                Statement that it breaks
+================ =================================== ==============================================
+delay_alias      ``DELAY`` decoded from 4 index bits  a write to any other index is ignored
+commit_bypass    run bit taken from the bus in the   the commit copies the old shadow value
+                 commit cycle
+swap_edge        fetch start ignores the swap        a fetch one cycle before ``frm_swap`` reads the
+                                                     integration that ends there
+fetch_wrap       fetch counter stops at word 127     a fetch past word 127 continues at word 0
+halfcfg          integration distance 0x8000 taken   late at 2^15 or more ahead
+decidelate       packet in the decision cycle judged a packet in phase 3,968 is judged as stopped
+                 as running
+halfmodel        frame distance 2^31 taken           late unless 2 to 2^31-1 ahead
+realignload      realignment at the read keeps the   a realignment clears every loaded model
+                 loaded flag
+================ =================================== ==============================================
+
+The first four show only at the partition's ports, since the top never writes an
+index above 3 or in a commit cycle, never fetches within 128 cycles of a swap,
+and starts every fetch at c·LAGS. The last four change the status packet's late
+count or whether an integration starts. Of the other seven, six were caught by
+the unit benches (the delay line's read lag, the fraction commit, the readout
+cut-off, the packet buffer, the clamp count and ``cmd_tready`` at R+3), and one,
+the NCO's strobe taken a cycle early, only by the locked testbench.
+
+The partition bench now writes stray registers before the first frame in every
+test, and has a ``commits`` test (a ``CHAIN_CFG`` stop in phase 7 of a swap
+frame, not committed, and a start in phase 6, committed) and a ``fetches`` test
+(one and two cycles before ``frm_swap``, from ``rd_addr`` 120 and 144). The top's
+run-control and model-engine benches send targets at both half-range boundaries,
+a copy of the start packet in phases 3,968 and 3,969 of the deciding frame, and a
+realigning mark at port phases 64 to 66 of the frame before a load. Each fault is
+now a faulty copy in ``tests/unit/station/faults.sh`` or
+``tests/unit/top/faults.sh``, and fails as it must:
+
+.. code-block:: text
+
+   pass  delay_alias: the groups bench fails as it must (bc_out does not follow smp_data with the reset model)
+   pass  commit_bypass: the commits bench fails as it must (BENCH FAIL cycle [0-9]*: integration 1 word [0-9]*: got)
+   pass  swap_edge: the fetches bench fails as it must (integration [0-9]* word [0-9]*, fetched one cycle before frm_swap: got)
+   pass  fetch_wrap: the fetches bench fails as it must (integration [0-9]* word [0-9]*, fetched from rd_addr 120: got)
+   pass  halfcfg: the run_control bench fails as it must (integration 32868 named in phase 500: late 0, expected 1)
+   pass  decidelate: the run_control bench fails as it must (integration 0 named in phase 3968: late 1, expected 0)
+   pass  halfmodel: the model_engine bench fails as it must (model packet for frame [0-9]*: late 0, expected 1)
+   pass  realignload: the model_engine bench fails as it must (loaded\[[0-7]\] is 1 at frame)
+
+The work on these benches found three more places where the specification was
+open or wrong, now corrected: ``CHAIN_CFG``'s shadow is read in phase 7, not 8
+(in effect from 8); what a packet accepted in the decision's phase does; and
+which bank a fetch reads after a swap that starts an integration from the
+stopped state (DR-41). The bench checks a stop written in phase 7 and a start in
+phase 6, and a copy with the register bus one cycle slower failed the phase-6
+case.
+
+Not run: the fetch after a start from the stopped state was shown by a
+partition-level run outside the benches and is not in a bench. The NCO's strobe
+fault is caught only by the locked testbench (11 of its 12 runs), since the
+partition bench checks ``bc_out`` with phase 0 and rate 0.
 
 The same session added the fan-out check of the two lost-reset mutants, which is
 recorded with the property runs in `r22_survivors.rst`_.

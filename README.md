@@ -42,9 +42,10 @@ Commits after 714c69a change no RTL, constraint or sign-off file. In the layout
 scripts they change only a comment (c86da84, built in R22). They mend and extend
 the unit benches (a8bbc91, bb7f7ac, 525f6c1, 16d42c6) and add them to CI, add
 property runs for two mutants (029ea5b, a0d3896, in CI from 0105c18) and a fan-out
-check beside them (91d5c0f), add a front-end test of the register commit points
-(b269bc6), correct the interface specification where it gave those points wrongly
-or left out what a testbench needs (0182bbf, R23), build the benches and scan
+check beside them (91d5c0f), add unit-bench tests at the interface's edges, each
+shown failing on a faulty copy that passed the locked testbench (b269bc6, 9df9967,
+cd91850), correct the interface specification where it gave commit points wrongly
+or left out what a testbench needs (0182bbf to d5b7963, R23), build the benches and scan
 flushes with the simulator's own command (635d46c, 007230d), and add checksum and
 figure records, run records and notes.
 
