@@ -109,6 +109,11 @@ FAULTS = {
         ("fetch_word <= fetch_word + 7'd1;",
          "fetch_word <= (fetch_word == 7'd127) ? 7'd127 : fetch_word + 7'd1;"),
     ]),
+    # the banks stay where they are at a swap that ends a stop
+    "stopped_swap": ("acc_bank.sv", [
+        ("fill_bank <= !fill_bank;",
+         "fill_bank <= first_dump ? fill_bank : !fill_bank;"),
+    ]),
     # the delay line's swap pipeline without its reset
     "swap_pipe_reset": ("delay_line.sv", [
         ("""      swap_pipe <= '0;

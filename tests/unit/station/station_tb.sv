@@ -487,6 +487,11 @@ module station_tb;
       config_at_frame[START_FRAME+3] = make_config(1'b0, 5'b00000);
       swap_frame[START_FRAME+4] = 1'b1;
       readout_offset[START_FRAME+4] = 0;
+
+      // The start after the stop also swaps the banks, so a fetch in the first
+      // drain of integration 2 reads integration 0, not integration 1.
+      swap_fetch_lead[START_FRAME+3] = -(DUMP_CYCLES + 10);
+      swap_fetch_integration[START_FRAME+3] = 0;
       frames = START_FRAME + 5;
       return;
     end
@@ -610,16 +615,18 @@ module station_tb;
       end
     join_none
 
-    // Fetches at a bank swap. rd_en and frm_swap each pass one port register,
-    // so they are as far apart there as at the ports.
+    // Fetches around a bank swap, after it where the lead is negative. rd_en
+    // and frm_swap each pass one port register, so they are as far apart there
+    // as at the ports.
     for (int frame = 0; frame < frames; frame++) begin
-      if (swap_fetch_lead[frame] > 0) begin
+      if (swap_fetch_lead[frame] != 0) begin
         automatic int lead = swap_fetch_lead[frame];
         automatic int number = swap_fetch_integration[frame];
         automatic int chain = $urandom_range(0, CHAINS - 1);
         automatic int issue = first_frame + frame * FRAME_CYCLES - lead;
         automatic string note = (lead == 1) ? ", fetched one cycle before frm_swap" :
-                                              $sformatf(", fetched %0d cycles before frm_swap", lead);
+                                (lead > 0) ? $sformatf(", fetched %0d cycles before frm_swap", lead) :
+                                             $sformatf(", fetched %0d cycles after frm_swap", -lead);
         fork
           begin
             int compared;
