@@ -511,6 +511,6 @@ was corrected. The RTL is unchanged.
        there. The rule counts both signals at their port registers, and an
        earlier fetch reads the bank that the swap before closed.
      - Partition unit bench, ``test=fetches`` (one and two cycles before
-       ``frm_swap``). The fetch after a start from the stopped state was
-       shown by a partition-level run outside the benches and is not in a
-       bench.
+       ``frm_swap``) and ``test=commits`` (a fetch after a start from the
+       stopped state returns integration 0), each with a faulty copy that
+       must fail (``make unit``).

@@ -105,10 +105,16 @@ stopped state (DR-41). The bench checks a stop written in phase 7 and a start in
 phase 6, and a copy with the register bus one cycle slower failed the phase-6
 case.
 
-Not run: the fetch after a start from the stopped state was shown by a
-partition-level run outside the benches and is not in a bench. The NCO's strobe
-fault is caught only by the locked testbench (11 of its 12 runs), since the
-partition bench checks ``bc_out`` with phase 0 and rate 0.
+The partition bench's ``commits`` test then gained a fetch 522 cycles after the
+swap that starts integration 2 from the stopped state, which must return
+integration 0. A copy whose banks stay put at such a swap (``stopped_swap``)
+passed all twelve runs of the locked testbench and fails the bench; it is built
+without the RTL's own assertions, since the bank's assertion on unfinished banks
+stops the run at the first read of the stale bank, before a word reaches the
+port.
+
+Not run: the NCO's strobe fault is caught only by the locked testbench (11 of
+its 12 runs), since the partition bench checks ``bc_out`` with phase 0 and rate 0.
 
 The same session added the fan-out check of the two lost-reset mutants, which is
 recorded with the property runs in `r22_survivors.rst`_.
