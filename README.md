@@ -44,7 +44,7 @@ the unit benches (a8bbc91, bb7f7ac, 525f6c1, 16d42c6) and add them to CI, add
 property runs for two mutants (029ea5b, a0d3896, in CI from 0105c18) and a fan-out
 check beside them (91d5c0f), add unit-bench tests at the interface's edges, each
 shown failing on a faulty copy that passed the locked testbench (b269bc6, 9df9967,
-cd91850), correct the interface specification where it gave commit points wrongly
+cd91850, 6493cbc), correct the interface specification where it gave commit points wrongly
 or left out what a testbench needs (0182bbf to d5b7963, R23), build the benches and scan
 flushes with the simulator's own command (635d46c, 007230d), and add checksum and
 figure records, run records and notes.
@@ -90,7 +90,10 @@ then `signoff run --release` at both levels and `make handoff` with its
 read-back on the same build (R18). Built again whole from its commit in a fresh
 clone on a new machine (R20), it gave `SIGNOFF PASS` at both levels with every
 figure of R18. Each release is named by its commit; the repository
-carries no tags.
+carries no tags. The interface specification at 714c69a gives some register
+commit points and edge cases wrongly or leaves them out. The RTL of release 1.1
+has not changed since, and the corrected specification of the current commit
+describes it (R23, DR-37 to DR-41).
 
 ## What is closed and what is open
 
