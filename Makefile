@@ -9,13 +9,14 @@ CASES := workload lags reconfig packets earliest short modelstep marks overrun r
 SIGNOFF_JOBS ?= 4
 SO := build/so
 
-.PHONY: help cases check-cases model-test bench bench-starts reset-xcheck reset-xcheck-rtl reset-xcheck-netlist unit \
+.PHONY: help cases check-cases model-test bench bench-starts reset-xcheck reset-xcheck-rtl reset-xcheck-netlist unit directed \
         function-station function-core function ci signoff power-split power-sustained \
         record-checksums check-checksums record-figures lost-resets
 
 help:
 	@echo "make ci                 what CI runs (model tests, cases, bench, mutants, partition flow, early sign-off)"
 	@echo "make bench              every testbench run on the RTL"
+	@echo "make directed           directed cases on the RTL, then on faulty copies"
 	@echo "make cases              write tests/cases again from the reference model"
 	@echo "make place-station      partition through placement;  make place-core  top through placement"
 	@echo "make picture-station    layout picture of the placed partition"
@@ -64,6 +65,13 @@ reset-xcheck-netlist:
 # only registers that the same reset holds. About 30 seconds; a step of CI.
 lost-resets:
 	tests/formal/run.sh
+
+# Directed cases on the locked testbench, written at test time with the reference model. They
+# also run on faulty copies of the RTL, each with a fault that the locked cases miss, and must
+# fail there. About 40 seconds; a step of CI.
+directed:
+	tests/directed/run.sh
+	tests/directed/faults.sh
 
 # Unit benches. The front end's, the partition's and the top's benches also run on
 # faulty copies of the RTL, each with a fault that the locked testbench misses, and must fail.

@@ -23,7 +23,7 @@ start=$(date +%s)
 make --no-print-directory function-core SIGNOFF_JOBS=6 > build/ci/function-core.log 2>&1 &
 core_job=$!
 
-for step in model-test check-cases unit lost-resets function-station \
+for step in model-test check-cases unit directed lost-resets function-station \
             ci-checks-station check-floorplan-station equiv-station early; do
   begin=$(date +%s)
   make --no-print-directory "$step" > "build/ci/$step.log" 2>&1

@@ -3,7 +3,7 @@
 set -eu
 
 if [ $# -eq 0 ]; then
-  echo "usage: [BENCH_START=random:N|ones] [RTL_DIR=DIR] tests/bench/run.sh NAME..." >&2
+  echo "usage: [BENCH_START=random:N|ones] [RTL_DIR=DIR] [CASES_ROOT=DIR] tests/bench/run.sh NAME..." >&2
   exit 2
 fi
 
@@ -49,6 +49,10 @@ if ! $compile --binary --timing --assert -Wno-fatal --timescale 1ns/1ps $build_o
   exit 1
 fi
 
+# runs start in the folder that holds tests/cases
+cases_root=$(cd "${CASES_ROOT:-.}" && pwd)
+binary=$(cd "$obj" && pwd)/xf_core_tb
+
 # A run passes when its last line other than the simulator's own report is
 # BENCH PASS, and no line reports a failure.
 period=${PERIOD_NS:-0.941}
@@ -56,7 +60,7 @@ suffix=${start:+.$(echo "$start" | tr ':' '_')}
 failed=0
 for name in "$@"; do
   log="$out/$name$suffix.log"
-  "$obj/xf_core_tb" $run_options "+test=$name" "+period_ns=$period" > "$log" 2>&1 || true
+  (cd "$cases_root" && exec "$binary" $run_options "+test=$name" "+period_ns=$period") > "$log" 2>&1 || true
   last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' "$log"; then
     echo "$name${start:+ from $start}: pass" $(grep '^FIGURE' "$log" || true)
