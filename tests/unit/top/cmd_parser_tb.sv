@@ -116,7 +116,8 @@ module cmd_parser_tb;
   always @(posedge clk) begin
     if (model_valid || config_valid || malformed) begin
       if (expected.size() == 0) begin
-        $error("unexpected output at cycle %0d", cycle);
+        $error("unexpected %s at cycle %0d", model_valid ? "model packet" : config_valid ? "configuration packet"
+               : "malformed count", cycle);
         errors++;
       end else begin
         outcome_t want;
@@ -215,6 +216,7 @@ module cmd_parser_tb;
 
   initial begin
     logic [63:0] beats [$];
+    logic [63:0] discarded [$];
     logic [63:0] unknown_head;
 
     // a beat offered in reset is not taken
@@ -271,6 +273,16 @@ module cmd_parser_tb;
     config_packet(beats);
     send_packet(beats, 3, CONFIG, 3);
 
+    // no cmd_tlast on the last beat, then a header without one: the discard runs on to the
+    // cmd_tlast of the configuration packet behind it
+    model_packet(beats);
+    beats.push_back(model_head(3, 32'd9));
+    config_packet(discarded);
+    beats = {beats, discarded};
+    send_packet(beats, 9, BAD, 4);
+    config_packet(beats);
+    send_packet(beats, 3, CONFIG, 3);
+
     // bit 63 in a payload beat, in the middle and on the last beat; a second one is discarded too
     model_packet(beats);
     beats[2][63] = 1'b1;
@@ -315,7 +327,7 @@ module cmd_parser_tb;
       errors++;
     end
     $display("model %0d, configuration %0d, malformed %0d", seen[MODEL], seen[CONFIG], seen[BAD]);
-    if (errors == 0 && seen[BAD] == 10 && seen[MODEL] == 11 && seen[CONFIG] == 10) begin
+    if (errors == 0 && seen[BAD] == 11 && seen[MODEL] == 11 && seen[CONFIG] == 11) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");

@@ -1,7 +1,7 @@
 #!/bin/sh
-# Each fault below changes the late count or whether an integration starts, and
-# passes the locked testbench. The named bench must fail on a copy of the RTL
-# with that fault, with the message given, or it does not cover the fault.
+# Each fault below changes what the core's ports show, and passes the locked
+# testbench. The named bench must fail on a copy of the RTL with that fault,
+# with the message given, or it does not cover the fault.
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -58,5 +58,35 @@ check halfmodel model_engine.sv \
 check realignload model_engine.sv \
   "s/if (realign) begin/if (realign \&\& !(take_now \&\& due[s])) begin/" \
   model_engine "loaded\[[0-7]\] is 1 at frame"
+
+# integer delay 319 written unclamped
+check clamp319 model_engine.sv \
+  "s/if (delay_integer < 13'(DELAY_MIN)) begin/if (delay_integer < 13'(DELAY_MIN - 1)) begin/" \
+  model_engine "station [0-7] integer delay written as 319 for frame [0-9]*, expected 320"
+
+# mark in phase 3,968 of a stopped core not acted on
+check mark3968 run_control.sv \
+  "s/assign realign_allowed = ~running_q & ~decided_q & ~decide_now;/assign realign_allowed = ~running_q \& ~decided_q \& ~decide_now \& ~(aligned \& (phase == DECIDE_PHASE - 12'd1));/" \
+  run_control "counter not realigned by a mark in phase 3968"
+
+# packet for the next integration late while a start is decided
+check decidednext run_control.sv \
+  "s/((distance == 16'd1) & running_q & last_frame_q)/((distance == 16'd1) \& last_frame_q)/" \
+  run_control "integration 105 named in phase 4000: late 1, expected 0"
+
+# late event in the cycle of a drop counted once
+check latedrop packetizer.sv \
+  "s/assign events.late = 8'(model_drop_count) + 8'(model_late_event)/assign events.late = 8'(model_drop_count | 4'(model_late_event))/" \
+  packetizer "late count 3 in the status of readout [0-9]*, expected 4"
+
+# status packet waiting at reset sent after it
+check statreset packetizer.sv \
+  "s/^      stat_valid_q <= 1'b0;/      stat_valid_q <= stat_valid_q;/" \
+  packetizer "first packet after reset starts with [0-9a-f]*, expected the first chain header"
+
+# header ends the discard after a packet without cmd_tlast
+check skiphead cmd_parser.sv \
+  "s/^            if (last_q) begin/            if (last_q || head) begin/" \
+  cmd_parser "unexpected configuration packet at cycle"
 
 exit $status

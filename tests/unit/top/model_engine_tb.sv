@@ -293,7 +293,11 @@ module model_engine_tb;
         want = ref_writes.pop_front();
         // A realignment does not stop a pass, so its phase counts from the frame of its read.
         partition_phase = cycle - 3 - want.frame_start;
-        if (want.addr != reg_addr || want.data != reg_wdata) begin
+        if (want.addr == reg_addr && reg_addr[4:0] == REG_DELAY && want.data[12:0] != reg_wdata[12:0]) begin
+          $error("station %0d integer delay written as %0d for frame %0d, expected %0d", reg_addr[7:5],
+                 reg_wdata[12:0], want.frame + 1, want.data[12:0]);
+          errors++;
+        end else if (want.addr != reg_addr || want.data != reg_wdata) begin
           $error("write %h %h, expected %h %h (frame %0d)", reg_addr, reg_wdata, want.addr, want.data, want.frame);
           errors++;
         end
@@ -305,7 +309,7 @@ module model_engine_tb;
     end
   end
 
-  // loaded flags follow the reference once the reads have settled
+  // loaded flags and clamp counts follow the reference once the reads have settled
   always @(posedge clk) begin
     if (rst_n && ref_frame >= 0 && cycle - ref_start == 200) begin
       for (int s = 0; s < STATIONS; s++) begin
@@ -313,6 +317,10 @@ module model_engine_tb;
           $error("loaded[%0d] is %b at frame %0d", s, loaded[s], ref_frame);
           errors++;
         end
+      end
+      if (dut_clamps != ref_clamps) begin
+        $error("%0d clamped station-frames by frame %0d, expected %0d", dut_clamps, ref_frame, ref_clamps);
+        errors++;
       end
     end
   end
@@ -433,6 +441,17 @@ module model_engine_tb;
       first_cut = mark_start;
     end
 
+    // integer delays at the clamp bounds, and stepped across them a frame later
+    send_model(0, 32'(ref_frame + 2), {13'd319, 19'h2_0000}, 0, 0, 0, cycle + 10);
+    send_model(1, 32'(ref_frame + 2), {13'd320, 19'h5_0000}, -(32'd1 << 19), 0, 0, cycle + 10);
+    send_model(2, 32'(ref_frame + 2), {13'd7935, 19'h7_ffff}, 32'd1 << 19, 0, 0, cycle + 10);
+    send_model(3, 32'(ref_frame + 2), {13'd7936, 19'd0}, 0, 0, 0, cycle + 10);
+    send_model(4, 32'(ref_frame + 2), 32'd0, 0, 0, 0, cycle + 10);
+    send_model(5, 32'(ref_frame + 2), 32'hffff_ffff, 0, 0, 0, cycle + 10);
+    send_model(6, 32'(ref_frame + 2), {13'd321, 19'd0}, 32'd1 << 19, 0, 0, cycle + 10);
+    send_model(7, 32'(ref_frame + 2), {13'd7934, 19'd0}, -(32'd1 << 19), 0, 0, cycle + 10);
+    wait_until(frame_start(mark_start, 2) + 300);
+
     if (ref_writes.size() != 0) begin
       $error("%0d writes missing", ref_writes.size());
       errors++;
@@ -442,7 +461,7 @@ module model_engine_tb;
       errors++;
     end
     $display("writes %0d, late %0d, clamped %0d", writes_seen, dut_late, dut_clamps);
-    if (errors == 0 && writes_seen == 24 * ref_reads && ref_reads == 18 && ref_late == 13 && ref_clamps >= 8) begin
+    if (errors == 0 && writes_seen == 24 * ref_reads && ref_reads == 20 && ref_late == 13 && ref_clamps >= 18) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");

@@ -252,10 +252,19 @@ module packetizer_tb;
   logic     tvalid_seen = 1'b0;
   logic     packet_open = 1'b0;
   logic [63:0] held_data;
+  logic     awaiting_first_packet = 1'b0;
+  int       first_number_after_reset = 0;
 
   function automatic int saturate(input int value);
     return value > 255 ? 255 : value;
   endfunction
+
+  task automatic check_count(input string name, input logic [7:0] count, input int want, input logic [15:0] number);
+    if (count != 8'(saturate(want))) begin
+      $error("%s count %0d in the status of readout %0d, expected %0d", name, count, number, saturate(want));
+      errors++;
+    end
+  endtask
 
   always @(posedge clk) begin
     // a beat once offered stays until taken
@@ -270,6 +279,15 @@ module packetizer_tb;
     tvalid_seen <= res_tvalid && !res_tready;
     held_data <= res_tdata;
     if (res_tvalid && res_tready) begin
+      // after reset, the first packet is the first chain packet of the next readout
+      if (awaiting_first_packet && packet.size() == 0) begin
+        awaiting_first_packet = 1'b0;
+        if (res_tdata[63:54] != {1'b1, RES_CHAIN, 6'd0} || res_tdata[15:0] != 16'(first_number_after_reset)) begin
+          $error("first packet after reset starts with %h, expected the first chain header of readout %0d", res_tdata,
+                 first_number_after_reset);
+          errors++;
+        end
+      end
       packet.push_back(res_tdata);
       if (res_tlast) begin
         readout_t r;
@@ -324,12 +342,14 @@ module packetizer_tb;
           dropped_total += int'(packet[0][47:40]);
           sent_total += chain_packets;
           if (packet.size() != 1 || packet[0][63:56] != {1'b1, RES_STATUS, 4'd0}
-              || packet[0][55:48] != 8'(saturate(want.clamp)) || packet[0][39:32] != 8'(saturate(want.malformed))
-              || packet[0][31:24] != 8'(saturate(want.late)) || packet[0][23:16] != 8'(saturate(want.marks))
               || chain_packets + int'(packet[0][47:40]) != 40 * readouts_closed) begin
             $error("status %h after %0d chain packets, closing %0d readouts", packet[0], chain_packets, readouts_closed);
             errors++;
           end
+          check_count("clamp", packet[0][55:48], want.clamp, packet[0][15:0]);
+          check_count("malformed", packet[0][39:32], want.malformed, packet[0][15:0]);
+          check_count("late", packet[0][31:24], want.late, packet[0][15:0]);
+          check_count("mark", packet[0][23:16], want.marks, packet[0][15:0]);
           chain_packets = 0;
           chain_index = 0;
         end
@@ -340,6 +360,7 @@ module packetizer_tb;
 
   // events between boundaries, counted into the next snapshot
   counts_t injected = '{default: 0};
+  logic    random_events = 1'b1;
 
   always @(posedge clk) begin
     if (rst_core_n) begin
@@ -361,7 +382,7 @@ module packetizer_tb;
     model_drop_count <= '0;
     config_late_event <= 1'b0;
     mark_event <= 1'b0;
-    if (rst_core_n && phase > 12'd100 && phase < 12'd3900) begin
+    if (rst_core_n && random_events && phase > 12'd100 && phase < 12'd3900) begin
       case ($urandom_range(0, 60))
         0: clamp_event <= 1'b1;
         1: malformed_event <= 1'b1;
@@ -376,6 +397,22 @@ module packetizer_tb;
 
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge clk);
+  endtask
+
+  // The reference is cleared only once the reset has reached the packetizer, since
+  // the events up to then are cleared with it.
+  task automatic clear_after_reset();
+    wait (!rst_core_n);
+    wait (rst_core_n);
+    @(negedge clk);
+    packet.delete();
+    readouts.delete();
+    expected_counts.delete();
+    injected = '{default: 0};
+    chain_index = 0;
+    chain_packets = 0;
+    first_number_after_reset = next_number;
+    awaiting_first_packet = 1'b1;
   endtask
 
   task automatic wait_phase(input int frames, input int at_phase);
@@ -436,6 +473,22 @@ module packetizer_tb;
     release malformed_event;
     wait_phase(2, 100);
 
+    // drop count and late event in one cycle, in a frame without other events
+    random_events = 1'b0;
+    wait_phase(0, 2000);
+    force model_drop_count = 4'd3;
+    force model_late_event = 1'b1;
+    @(negedge clk);
+    release model_drop_count;
+    release model_late_event;
+    if (injected.late != 4) begin
+      $error("%0d late events injected, expected 4", injected.late);
+      errors++;
+    end
+    wait_phase(1, 50);
+    random_events = 1'b1;
+    wait_phase(1, 100);
+
     // longer integrations, then a reset in mid-packet and a clean start after it
     boundary_every = 3;
     wait_phase(4, 100);
@@ -444,13 +497,24 @@ module packetizer_tb;
     rst_n <= 1'b0;
     @(negedge clk);
     rst_n <= 1'b1;
-    packet.delete();
-    readouts.delete();
-    expected_counts.delete();
-    injected = '{default: 0};
-    chain_index = 0;
-    chain_packets = 0;
-    wait_phase(4, 100);
+    clear_after_reset();
+    wait_phase(10, 100);
+
+    // a status packet waiting behind a held chain packet past the cut-off, then a reset
+    boundary_every = 1;
+    wait_phase(1, 10);
+    res_tready <= 1'b0;
+    wait_phase(0, 4000);
+    rst_n <= 1'b0;
+    wait_cycles(8);
+    rst_n <= 1'b1;
+    res_tready <= 1'b1;
+    clear_after_reset();
+    wait_phase(1, 1000);
+    if (awaiting_first_packet) begin
+      $error("no packet after reset");
+      errors++;
+    end
 
     $display("chain packets %0d, dropped %0d, status packets %0d, merged %0d", sent_total, dropped_total,
              status_packets, merged_statuses);

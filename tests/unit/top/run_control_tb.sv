@@ -173,7 +173,7 @@ module run_control_tb;
   end
 
   initial begin
-    #(period_ns * 200000);
+    #(period_ns * 250000);
     $error("watchdog");
     $finish;
   end
@@ -325,6 +325,8 @@ module run_control_tb;
     config_t opening;
     config_t following;
     config_t closing;
+    config_t restart;
+    config_t stop;
 
     // S(2) - R = 8,320 exactly: the earliest start is S(2)
     start_case(128);
@@ -352,7 +354,26 @@ module run_control_tb;
     send_config(make_config(1'b1, 3, 102), s_of(5) + 2500);
     swaps_expected.push_back('{cycle: s_of(7), run: 1'b0, chains: closing.chains});
     readouts_expected.push_back('{cycle: s_of(7), number: 16'd102, length: following.length, chains: following.chains});
-    finish_case(s_of(9));
+
+    // stopped with nothing pending: a mark in phase 3,968 realigns the counter
+    extra_mark = s_of(7) + 3968;
+    wait_until(extra_mark + 4);
+    if (counter_start != extra_mark) begin
+      $error("counter not realigned by a mark in phase %0d", (extra_mark - mark_base) % FRAME_CYCLES);
+      errors++;
+    end
+    mark_base = extra_mark;
+
+    // restart on the new schedule; in the decided window a stop naming 105 is taken,
+    // since the last frame of 104 has not begun
+    restart = make_config(1'b1, 1, 104);
+    send_config(restart, s_of(0) + 100);
+    swaps_expected.push_back('{cycle: s_of(2), run: 1'b1, chains: restart.chains});
+    stop = make_config(1'b0, 1, 105);
+    send_config_judged(stop, s_of(1) + 4000, 0);
+    swaps_expected.push_back('{cycle: s_of(3), run: 1'b0, chains: stop.chains});
+    readouts_expected.push_back('{cycle: s_of(3), number: 16'd104, length: restart.length, chains: restart.chains});
+    finish_case(s_of(4) + 100);
     if (late_seen != 4) begin
       $error("late packets %0d, expected 4", late_seen);
       errors++;
@@ -425,7 +446,7 @@ module run_control_tb;
     end
 
     $display("swaps %0d, readouts %0d, late %0d", swaps_seen, readouts_seen, late_seen);
-    if (errors == 0 && swaps_seen == 16 && readouts_seen == 9 && late_seen == 5) begin
+    if (errors == 0 && swaps_seen == 18 && readouts_seen == 10 && late_seen == 5) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
