@@ -514,3 +514,20 @@ was corrected. The RTL is unchanged.
        ``frm_swap``) and ``test=commits`` (a fetch after a start from the
        stopped state returns integration 0), each with a faulty copy that
        must fail (``make unit``).
+   * - DR-42
+     - Writing directed cases and unit tests from the interface left five
+       points open: whether the length field's range was that of the field
+       or of the frames, what reset does to a readout under way and to a
+       status packet waiting behind it, that the late count also holds
+       model packets dropped unread at a realignment, which wins when a
+       mark in phase 3,968 meets a start decision, and how a one-frame
+       integration can run only once.
+     - low
+     - The interface now says each: 0 to 16,383 for 1 to 16,384 frames;
+       reset drops every result packet not yet sent; the late field's
+       definition; the mark realigns and no start is decided there; the
+       stop must be accepted between the decision and S(F).
+     - Directed cases ``len8193``, ``statreset``, ``latecoincide`` and
+       ``mark3968`` on the locked testbench (``make directed``); the
+       packetizer and run-control unit benches (``make unit``), each with a
+       faulty copy that must fail.

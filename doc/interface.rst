@@ -100,7 +100,8 @@ Beat  Bits     Field
 0     62:60    type, 2
 0     59:56    length, 4
 0     55       run: 1 to start or continue integrating, 0 to stop
-0     53:40    integration length in frames, minus one (1 to 16,384)
+0     53:40    integration length in frames, minus one (0 to 16,383 for
+               1 to 16,384 frames)
 0     15:0     target integration number
 1     59:0     chains 0 to 14, chain 15(b-1)+i in bits 4i+3:4i of beat b
 2     59:0     chains 15 to 29
@@ -158,7 +159,8 @@ Bits     Field
 55:48    station-frames whose integer delay was clamped
 47:40    chain packets of this integration dropped by overrun
 39:32    malformed command packets
-31:24    late command packets
+31:24    late command packets, and model packets dropped unread at a
+         realignment
 23:16    frame marks off schedule, missing marks included
 15:0     integration number
 ======== ==========================================================
@@ -310,12 +312,15 @@ in the first cycle of ``rst_n`` low is lost with its packet. A result beat offer
 ``cmd_tready`` rises in cycle R+4, and that cycle is also the first in which a command beat is accepted and
 a frame mark is seen. Reset leaves the frame counter unaligned, the frame
 number at -1 (all ones), every model and shadow register at its default, the
-command counters at 0 and the correlator stopped. The delay lines start
-writing with the first sample after reset.
+status packet's event counts at 0 and the correlator stopped. The delay lines
+start writing with the first sample after reset.
 
 A reset in mid-packet abandons a result packet without ``res_tlast``. The
 receiver sees the words sent so far, then ``res_tvalid`` low for the rest of
-the reset, and after reset the next packet starts with a header. The chip's
+the reset, and after reset the next packet starts with a header. Reset also
+drops every result packet not yet sent, the rest of a readout under way and a
+status packet that waits behind it included, so the first packet after reset
+is the first chain packet of the next readout. The chip's
 reset controller resets the core and informs the receiver, which discards a
 packet that has no ``res_tlast`` when the core's reset starts. A command packet
 cut short by reset is lost. After reset the parser discards beats with bit 63
@@ -359,7 +364,11 @@ Configuration packet and a boundary             A packet for the integration tha
                                                 1,088 to 1,151 of frame F-1, and all eight commit at
                                                 the same ``frm_swap``. While an integration runs or
                                                 a start has been decided, a later one is late. While
-                                                stopped, every target number is taken.
+                                                stopped, every target number is taken. A packet
+                                                naming I+1 is late once the last frame of I has
+                                                begun, so a one-frame integration started from the
+                                                stopped state runs only once if its stop is accepted
+                                                between the start decision and S(F).
 Two configuration packets                       One pending slot. The later packet replaces the
                                                 pending one. No count.
 Start and the frame schedule                    A pending configuration packet with run set starts
@@ -370,6 +379,9 @@ Start and the frame schedule                    A pending configuration packet w
                                                 and all eight stations hold models, loaded since the
                                                 last realignment, that take effect at frame F or
                                                 earlier. After the decision marks are not acted on.
+                                                A mark in phase 3,968 realigns the counter and
+                                                clears the loaded models, so no start is decided
+                                                at that boundary.
 Packetizer fetch and the drain                  The drain has the SRAM port. A fetch waits for free
                                                 cycles and never splits a drain.
 Readout and the next bank swap                  No fetch starts in the 128 cycles before a

@@ -98,7 +98,7 @@ describes it (R23, DR-37 to DR-41).
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`, DR-1 to DR-41) and the integration notes
+table (`doc/design_review.rst`, DR-1 to DR-42) and the integration notes
 (`doc/integration.rst`, `doc/pin_plan.rst`); the reference model and its twelve
 generated bench cases, which are locked together with the testbench; the RTL
 at 16 lags, with the clock-gating changes of release 1.1 listed in the plan's
