@@ -530,4 +530,6 @@ was corrected. The RTL is unchanged.
      - Directed cases ``len8193``, ``statreset``, ``latecoincide`` and
        ``mark3968`` on the locked testbench (``make directed``); the
        packetizer and run-control unit benches (``make unit``), each with a
-       faulty copy that must fail.
+       faulty copy that must fail. The mark meeting a start decision was
+       run once outside the benches, where the model and the RTL agreed,
+       and is not in a bench.
