@@ -96,9 +96,10 @@ with bounded property runs that check it.
 R23 read the interface specification against the RTL. It corrected the register
 table's commit points and added what a testbench needs about ``bc_out``, the start,
 the deadlines and the fetch (review rows DR-37 to DR-41). Of fifteen one-line faults
-at the specification's edges, eight passed every bench and the locked testbench;
-the front-end, partition and top unit benches now catch each of them, and a faulty
-copy of each must fail in ``make unit``.
+at the specification's edges, eight passed every bench and the locked testbench,
+and seven of sixteen in a second round. The unit benches and six directed cases on
+the locked testbench (``make directed``) now catch each of them, and a faulty copy of
+each must fail in ``make unit`` or ``make directed``.
 
 Mutants, coverage and random starts are in `r09_mutants_coverage.rst`_. The four-state
 reset run on both levels' netlists is `r10_reset_netlist.rst`_, and the hand-off views

@@ -113,8 +113,66 @@ without the RTL's own assertions, since the bank's assertion on unfinished banks
 stops the run at the first read of the stale bank, before a word reaches the
 port.
 
+Second round
+------------
+
+Sixteen more one-line faults went to the result packets, the parser's errors,
+frame marks, the clamp, groups and the reset. Five were caught by the unit
+benches (status fold saturation and number, the own-stream depth of a
+five-chain group, a concatenated chain's valid at a boundary, the top's reset
+pipeline), one only by the locked testbench (a realigning mark left
+uncounted), and three are equivalent at the ports: ``res_tlast`` without its
+reset is reloaded in the cycle that ``res_tvalid`` rises, the readout merge's
+valid without its reset is empty within four cycles of a reset and read only
+thousands of cycles later, and a bank's fetch hold released one step early
+still waits for the drain. Seven passed every bench and all twelve locked
+cases:
+
+================ ====================================================== ==========================
+Fault            Edit                                                   Now caught by
+================ ====================================================== ==========================
+core_len13       length field's top bit dropped                         ``len8193``
+pkt_lateor       a late event and unread drops in one cycle count once  ``latecoincide``,
+                                                                        packetizer bench
+pkt_statrst      a waiting status packet survives reset                 ``statreset``,
+                                                                        packetizer bench
+rc_mark3968      no realignment by a mark in phase 3,968                ``mark3968``,
+                                                                        run-control bench
+rc_decidedlate   a stop for I+1 in the decided window counted late      run-control bench
+me_clamp319      an integer delay of 319 not clamped                    ``clamp319``,
+                                                                        model-engine bench
+cp_skiphead      skipping ends at a header, not at ``cmd_tlast``        ``skiphead``,
+                                                                        parser bench
+================ ====================================================== ==========================
+
+The named cases are directed cases (``tests/directed``), written at test time
+with the reference model and run on the locked testbench unchanged (``make
+directed``, 45 s, a step of CI). The length field's top bit shows in no unit
+bench, since none holds the top's glue, so ``len8193`` is its only test. Each
+fault is a faulty copy in ``tests/directed/faults.sh`` or
+``tests/unit/top/faults.sh`` and fails as it must:
+
+.. code-block:: text
+
+   pass  core_len13: the len8193 case fails as it must (extra packet 0 )
+   pass  pkt_lateor: the latecoincide case fails as it must (packet 40 beat 0: got 1_a000000003)
+   pass  pkt_statrst: the statreset case fails as it must (packet 0 beat 0: got 1_a[0-9a-f]*000a expected 0_9)
+   pass  rc_mark3968: the mark3968 case fails as it must (packet 0 beat 1: got)
+   pass  me_clamp319: the clamp319 case fails as it must (packet 0 beat 1: got)
+   pass  cp_skiphead: the skiphead case fails as it must (packet 0 beat 0: got 0_9[0-9a-f]*0005 expected)
+   pass  decidednext: the run_control bench fails as it must (integration 105 named in phase 4000: late 1, expected 0)
+
+The packetizer bench failed once on the correct RTL with another simulator seed:
+it cleared its reference counts in the cycle that ``rst_n`` rose, before the
+reset reached the packetizer, and counted an event twice. It now clears them
+when the packetizer's own reset ends. Writing the cases left five points of the
+interface open, now stated (DR-42).
+
 Not run: the NCO's strobe fault is caught only by the locked testbench (11 of
-its 12 runs), since the partition bench checks ``bc_out`` with phase 0 and rate 0.
+its 12 runs), and the realigning mark's count only by its ``marks`` case, since
+the unit benches check ``bc_out`` with phase 0 and rate 0 and hold the loaded
+flags in the run-control bench. A mark in phase 3,968 meeting a start decision
+was run once outside the benches.
 
 The same session added the fan-out check of the two lost-reset mutants, which is
 recorded with the property runs in `r22_survivors.rst`_.

@@ -44,8 +44,8 @@ the unit benches (a8bbc91, bb7f7ac, 525f6c1, 16d42c6) and add them to CI, add
 property runs for two mutants (029ea5b, a0d3896, in CI from 0105c18) and a fan-out
 check beside them (91d5c0f), add unit-bench tests at the interface's edges, each
 shown failing on a faulty copy that passed the locked testbench (b269bc6, 9df9967,
-cd91850, 6493cbc), correct the interface specification where it gave commit points wrongly
-or left out what a testbench needs (0182bbf to d5b7963, R23), build the benches and scan
+cd91850, 6493cbc, 292fe22) and directed cases on the locked testbench (5fa2b3f), correct the interface specification where it gave commit points wrongly
+or left out what a testbench needs (0182bbf to ae06b45, R23), build the benches and scan
 flushes with the simulator's own command (635d46c, 007230d), and add checksum and
 figure records, run records and notes.
 
@@ -166,7 +166,8 @@ everything that names them lives in `tools/`.
 | `make bench`, `make bench-starts` | the twelve testbench runs on the RTL, from reset and from random and all-ones states |
 | `make reset-xcheck` | four-state runs on the RTL and both synthesized netlists: no control unknown after reset |
 | `make cases` | write `tests/cases/` again from the reference model |
-| `make unit` | the unit benches of the front end, the partition, its lag chains and the top's units, and the phase, partition and lag chain benches on faulty copies of the RTL, which must fail |
+| `make unit` | the unit benches of the front end, the partition, its lag chains and the top's units, and each of them on faulty copies of the RTL, which must fail |
+| `make directed` | directed cases written with the reference model, on the locked testbench unchanged, then on faulty copies of the RTL, which must fail |
 | `make lost-resets` | bounded property runs (SymbiYosys with Yices) on the two mutants that drop a reset of the swap path: they hold with the interface's 8-cycle reset and down to the shortest reset that flushes them, and fail below it; a fan-out check shows that during the reset each register reaches only a register that the same reset holds |
 | `make final-station`, `make views-station` | the partition to GDS and its views |
 | `make core`, `make flat-core` | the top to GDS, and flat timing of both levels |
