@@ -14,7 +14,7 @@ SO := build/so
         record-checksums check-checksums record-figures lost-resets
 
 help:
-	@echo "make ci                 what CI runs (model tests, cases, bench, mutants, partition flow, early sign-off)"
+	@echo "make ci                 what CI runs (model tests, cases, unit benches, directed cases, bench, mutants, partition flow, early sign-off)"
 	@echo "make bench              every testbench run on the RTL"
 	@echo "make directed           directed cases on the RTL, then on faulty copies"
 	@echo "make cases              write tests/cases again from the reference model"

@@ -160,7 +160,7 @@ everything that names them lives in `tools/`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, case check, unit benches, property runs, bench, coverage and mutants at both levels, partition flow with its checks, equivalence, early sign-off |
+| `make ci` | the test command: model tests, case check, unit benches, directed cases, property runs, bench, coverage and mutants at both levels, partition flow with its checks, equivalence, early sign-off |
 | `make signoff` | both levels from a clean checkout to GDS, both whole sign-offs, flat timing with boundary skew, the port budget table, both scan flushes, random starts, reset runs and targets; summary in `build/signoff_all/summary.txt` |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, and SDC for each mode and corner that loads without the sign-off tool), a manifest, and their read-back against sign-off |
 | `make bench`, `make bench-starts` | the twelve testbench runs on the RTL, from reset and from random and all-ones states |
