@@ -178,3 +178,12 @@ The same session added the fan-out check of the two lost-reset mutants, which is
 recorded with the property runs in `r22_survivors.rst`_.
 
 .. _r22_survivors.rst: r22_survivors.rst
+
+CI
+--
+
+CI passed in a fresh clone with an empty ``HOME`` at 8237a05 (10 steps, 16
+minutes), at dea3cf0 (16 minutes) and at 1145be4 with the directed cases as a
+step of their own (11 steps in 15 minutes; the unit step 48 s, the directed
+cases 30 s, the property runs and fan-out check 22 s). The commits after 1145be4
+change only the README, the make help text and this record.
