@@ -138,6 +138,9 @@ Weak points, each with its record in `runs/`:
   from that pin up to 25 ps more pessimistic than sign-off, so the partition's
   shift-mode setup at SS is left out of the read-back (R16).
 - SRAM timing and power come from a typical-only model and are estimates.
+- Two edges are caught only by the locked testbench: the NCO taking its phase
+  and rate in phase 4, and the count of a realigning mark. A mark in phase
+  3,968 meeting a start decision was run once outside the benches (R23).
 - Mutants pass at 26 of 30 at the top (control 18 of 20) and 30 of 30 in the
   partition (18 of 20), from the locked testbench, which cannot change. Of the
   eight survivors over both levels, six are caught by unit benches in `make unit`
