@@ -1,0 +1,56 @@
+# Release 1.2: the band number in every result packet, as a functional ECO on the routed
+# top of release 1.1. The base's RTL and constraints stay as they are; the change is made
+# to a copy of the project under build/, and the ECO stage edits the base's routed top.
+
+ECO       := build/eco
+ECO_COPY  := $(ECO)/project
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tests.patch)
+
+.PHONY: eco-copy
+
+# The project's committed files, copied and patched. The copy is made again whenever a
+# patch or a committed file differs from what it was made from.
+eco-copy:
+	rm -rf $(ECO_COPY).new && mkdir -p $(ECO_COPY).new
+	git ls-files -z | xargs -0 cp --parents -t $(ECO_COPY).new
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_COPY).new < $$patch || exit 1; done
+	rm -rf $(ECO_COPY) && mv $(ECO_COPY).new $(ECO_COPY)
+	@echo "patched copy in $(ECO_COPY)"
+
+# The patched RTL synthesized as the base's top was, against the same partition view: the
+# reference that the ECO netlist is proved equal to.
+ECO_SYNTH_DIR := $(ECO)/flow/xf_core
+
+.PHONY: eco-synth
+eco-synth: FLOW_RTL := $(ECO_COPY)/rtl
+eco-synth: eco-copy
+	$(call synthesize,$(ECO_SYNTH_DIR),xf_core,xf_station,$(STATION_VIEWS)/xf_station_budget.lib,$(CORE_THREADS))
+
+# The ECO's layout: the edit on the base's routed top, its final report and GDS. The
+# partition and the base are made first, each step only when its inputs have changed.
+ECO_RESULTS := $(FLOW_BUILD)/xf_core/orfs/results/asap7/xf_core/eco
+ECO_STAGE   := python3 eco/eco_stage.py --build $(FLOW_BUILD) --threads $(CORE_THREADS)
+
+.PHONY: eco-layout eco-flat
+eco-layout: final-core
+	$(ECO_STAGE) gds
+
+# flat timing, the port budget table and the scan flush of the ECO's layout, by the
+# base's own recipes on the ECO's netlist and parasitics
+eco-flat: eco-layout
+	$(MAKE) --no-print-directory flat-core CORE_RESULTS=$(ECO_RESULTS) FLAT=$(ECO)/flat
+
+# worst setup and hold of the paths that the ECO made, in each mode at each corner
+.PHONY: eco-paths
+eco-paths: eco-layout
+	for session in $(FLAT_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  lib=$$( [ $$corner = slow ] && echo SS || echo FF ); \
+	  rm -f $(ECO)/paths/$$session/new_paths_*.txt; \
+	  env FLAT_MODE=$$mode FLAT_OUT=$(ECO)/paths/$$session FLAT_SDC=constraints/xf_core.$$mode.sdc \
+	    FLAT_LIBS="$$(echo $(call FLAT_CELLS,LIB) | sed s/_LIB_/_$${lib}_/g)" \
+	    FLAT_STATION_NETLIST=$(STATION_VIEWS)/xf_station.v FLAT_STATION_SPEF=$(STATION_VIEWS)/xf_station.spef \
+	    FLAT_CORE_NETLIST=$(ECO_RESULTS)/6_final.v FLAT_CORE_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    $(PNR_EXE) -exit -no_init -threads $(CORE_THREADS) eco/new_paths.tcl > $(ECO)/paths/$$session.log 2>&1 || exit 1; \
+	  echo "$$session: $$(tail -n +2 $(ECO)/paths/$$session/new_paths.txt | tr '\n' ' ')"; \
+	done
