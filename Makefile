@@ -5,6 +5,7 @@
 include flow/flow.mk
 include scripts/targets.mk
 include eco/eco.mk
+include eco/checks.mk
 
 CASES := workload lags reconfig packets earliest short modelstep marks overrun reset phase0 clamp
 SIGNOFF_JOBS ?= 4

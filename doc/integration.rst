@@ -18,6 +18,12 @@ R18, which repeated the working build of run R17; the figures of release 1.0 (ru
 at 0ef6ffc and run R15 at 78d08e6) are given where they still hold. Each figure stands in a
 table with the run that made it.
 
+Release 1.2 adds a band number to every result packet, so that the chip can
+merge the result streams of its sixteen cores (see Band number). It is built
+as an ECO on the routed core of release 1.1. It changes no pin, port
+constraint or latency, and it leaves the partition as it is. The figures in
+these notes are those of release 1.1.
+
 .. figure:: images/xf_core_routed.png
    :width: 360
 
@@ -295,6 +301,60 @@ packet. The first integration can start no earlier than 8,320 cycles after R,
 once the delay lines hold samples written since reset (the plan, section
 Start).
 
+Band number
+-----------
+
+From release 1.2 every result packet carries a band number, 0 to 15, so that
+a receiver of the chip's merged result stream can tell which core, and so
+which sub-band, each packet came from. No pin or separate register sets the
+band. The command stream sets it in bits 19:16 of beat 0 of every
+configuration packet, and every packet of an integration reports the band of
+the configuration that the integration ran with. The exact rules are in the
+interface document, sections Band number and When requests meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Bits
+     - Field
+   * - configuration, beat 0
+     - 19:16
+     - band number, set by the command stream
+   * - chain packet, header
+     - 19:16
+     - band number of the integration
+   * - status packet
+     - 59:56
+     - band number of the integration
+
+A configuration packet always carries a whole configuration, so the command
+source of each core must write that core's band into every configuration
+packet it sends. A packet with these bits at 0 sets band 0 from the
+integration that it names. We suggest band k for the core that processes
+sub-band k. The core does not check the band, and two cores given the same
+band cannot be told apart. A command source written for release 1.1 reports
+band 0 only if it writes bits 19:16 of the header as 0, since release 1.1
+ignored them.
+
+Each core sends whole packets, with ``res_tvalid`` high from the header to the
+``res_tlast`` beat, in a fixed order: the 40 chain packets of a readout,
+station 0 to 7 and chain 0 to 4, then its status packet. The merge must switch
+between cores only after a ``res_tlast`` beat, so that every packet reaches the
+receiver whole. The receiver can then sort the merged stream by band, with the
+type in bits 62:60 of each header (1 for a chain packet, 2 for a status
+packet) telling it where the band lies. Within one band the packets keep the
+core's order.
+
+A band change takes effect with the integration that its configuration packet
+names. The readout of the integration before it still carries the old band, in
+every chain packet and in its status packet. One case mixes the two. When a
+held packet waits for ``res_tready`` past the next readout's cut-off, one
+status packet reports both readouts and carries the later integration's number
+and band, so after a band change it follows chain packets that carry the old
+band. After a reset every result packet carries a band that the command
+stream has written since that reset.
+
 Scan
 ----
 
@@ -323,21 +383,32 @@ its tree, it must add the lockup latch.
      - 1,525 each
      - their complement
      - R18
-   * - 32 to 35
+   * - 32 and 35
      - 1,334 each
      - the bits shifted in
-     - R18
+     - R18, R24
+   * - 33 and 34
+     - 1,346 each (1,334 in release 1.1)
+     - the bits shifted in
+     - R24
    * - all 36
-     - 54,112 (48,776 in the partitions, 5,336 in the top)
+     - 54,136 (48,776 in the partitions, 5,360 in the top; 54,112 and 5,336 in
+       release 1.1)
      -
-     - R18
+     - R24
 
 The lengths are those that the scan shift simulation traced in the routed
-netlists of run R18, the partition's alone and the whole core's. Both flushed
+netlists, the partition's alone and the whole core's, of run R18 for release
+1.1 and of the ECO's netlist in run R24 for release 1.2. Both flushed
 all chains with no wrong bit. Once the clock tree stands, each chain takes its
 flops leaf by leaf, so the order of the flops on a chain follows the tree, not
 the placement. A full load takes 1,525 shift cycles,
 15.25 us at 100 MHz.
+
+Release 1.2 puts the 24 new flops of its band number on chains 33 and 34,
+twelve each, next to the flops of the same slots. A load still takes 1,525
+shift cycles, because the partitions' chains are the longest. Twelve is even,
+so neither chain's polarity changes.
 
 .. list-table::
    :header-rows: 1

@@ -8,6 +8,10 @@ formats, registers, reset, the outcome wherever two requests meet, and every
 error outcome. The function behind the ports, with the sample-level
 definitions, is in the Wodonga-XF plan.
 
+This document describes release 1.2, which adds a band number to every result
+packet (see Band number). Release 1.1 differs from it only in the band fields,
+and the text says so where they appear.
+
 Cycle numbers in this document are cycles at the ports of ``xf_core``. The
 cycle in which the first sample of frame F is on ``lane_data`` is called
 S(F). Frame phase p of frame F is cycle S(F) + p.
@@ -102,6 +106,7 @@ Beat  Bits     Field
 0     55       run: 1 to start or continue integrating, 0 to stop
 0     53:40    integration length in frames, minus one (0 to 16,383 for
                1 to 16,384 frames)
+0     19:16    band number, 0 to 15 (from release 1.2, reserved in 1.1)
 0     15:0     target integration number
 1     59:0     chains 0 to 14, chain 15(b-1)+i in bits 4i+3:4i of beat b
 2     59:0     chains 15 to 29
@@ -116,6 +121,16 @@ it takes the stream from its neighbour.
 
 All other bits of both packet types are reserved and ignored, apart from bit
 63, which must be 0 in every beat after the header.
+
+Release 1.1 ignores bits 19:16 of a configuration packet's header as reserved
+and does not require them to be 0. Under release 1.2 an integration reports
+bits 19:16 of the configuration packet that it ran with (see Band number), and
+every other field of every result packet stays as it was. A command stream
+written for release 1.1 that writes these bits as 0 in every configuration
+packet therefore reports band 0 throughout. One that fills them with other
+values, as the testbench cases of release 1.1 do, reports the values of the
+packets that its integrations ran with. Those of stops and of dropped or
+replaced packets never appear.
 
 Result packets
 --------------
@@ -139,6 +154,7 @@ Beat  Bits     Field
 0     47:40    lag of the first data beat, two's complement
 0     39:35    number of data beats (LAGS)
 0     34:21    integration length in frames, minus one
+0     19:16    band number (from release 1.2, 0 in 1.1)
 0     15:0     integration number
 1+i   31:0     real part of the sum at lag (first lag + i), two's complement
 1+i   63:32    imaginary part of that sum, two's complement
@@ -156,6 +172,7 @@ Bits     Field
 ======== ==========================================================
 63       1
 62:60    type, 2
+59:56    band number (from release 1.2, 0 in 1.1)
 55:48    station-frames whose integer delay was clamped
 47:40    chain packets of this integration dropped by overrun
 39:32    malformed command packets
@@ -174,8 +191,57 @@ S(B) may be counted in either packet. A packet is counted as malformed when
 the parser first sees the fault, which may be before its ``cmd_tlast``, and
 as late in the cycle of its ``cmd_tlast``. Each count saturates at
 255. If a readout ends before the status packet of the previous one could be
-built, one status packet reports both: it carries the newer integration
-number and the sums of their counts.
+built, one status packet reports both: it carries the newer integration's
+number and band and the sums of their counts.
+
+Band number
+-----------
+
+From release 1.2 every result packet carries a band number, so that a
+receiver of several cores' merged result streams can tell which core sent it.
+The core does not act on the band. It is part of the configuration, like the
+integration length, and every chain packet and the status packet of an
+integration carry the band of the configuration that the integration ran with.
+
+The band passes through the same copies of the configuration as the length.
+Each copy takes it as follows, for a boundary at S(F):
+
+======================= ============================================== ==========================================
+Copy                    Takes the band                                 From
+======================= ============================================== ==========================================
+pending configuration   when the packet is taken, that is when its     bits 19:16 of the packet's header
+                        last beat is accepted and it is neither
+                        malformed nor late
+next configuration      phase 1,088 of frame F-1, the last frame of    the pending packet if it names I+1,
+                        the running integration I                      otherwise the current configuration
+next configuration      phase 1,088 of every frame while stopped and   the pending packet
+                        no start is decided, if a packet is pending
+current configuration   every boundary S(F) except a stop              the next configuration
+readout copy            every boundary S(F) at which an integration    the current configuration, before the
+                        ends, a stop included                          boundary updates it
+chain headers           every chain packet of the readout              the readout copy
+status packet           the readout's start at S(F), with the          the readout copy
+                        integration number
+======================= ============================================== ==========================================
+
+A packet's band therefore first appears in the readout of the integration
+that the packet names, and the integrations after it keep that band until one
+starts with the configuration of another packet. A packet taken while an
+integration runs or is read out changes none of that integration's packets.
+A configuration packet that is dropped as malformed or late never sets a band,
+and neither does one that a later packet replaces in the pending slot before it
+is read. The band of a stop (run 0) is never reported. The readout of the last
+integration carries that integration's band, and the next start takes the band
+of the packet that starts it.
+
+After a reset no result packet is sent before the readout of an integration
+that a configuration packet taken after the reset started, so no port shows a
+band between a reset and the first commit, and every result packet after a
+reset carries the band of a configuration packet taken since that reset. The
+band registers therefore have no reset. The release asks for band 0 after a
+reset until a configuration commits. In functional mode nothing can tell the
+difference, but a scan unload before the first configuration shows whatever
+the band registers held before the reset.
 
 Register bus of the partition
 -----------------------------
@@ -370,7 +436,12 @@ Configuration packet and a boundary             A packet for the integration tha
                                                 stopped state runs only once if its stop is accepted
                                                 between the start decision and S(F).
 Two configuration packets                       One pending slot. The later packet replaces the
-                                                pending one. No count.
+                                                pending one. No count. The read at phase 1,088
+                                                takes the packet that was pending before that
+                                                cycle: a packet whose last beat is accepted at
+                                                phase 1,087 or earlier is read there, and one
+                                                accepted at phase 1,088 stays pending, behind the
+                                                packet that the read takes, for the next read.
 Start and the frame schedule                    A pending configuration packet with run set starts
                                                 the first integration at the first S(F) for which,
                                                 at phase 3,968 of frame F-1, its last beat was
@@ -391,6 +462,13 @@ Readout and the next bank swap                  No fetch starts in the 128 cycle
                                                 sent whole.
 Result back-pressure and the packet buffer      The packetizer holds one packet. It fetches the next
                                                 only when the held packet has gone out.
+Band change and a readout in flight             Every chain packet of a readout, one held by
+                                                back-pressure included, and its status packet carry
+                                                the band of the integration read out, whatever
+                                                packet has been taken since. A status packet that
+                                                reports two readouts carries the later one's band,
+                                                so after a band change it can follow chain packets
+                                                that carry the earlier band.
 Register write and commit in one cycle          The commit copies the old shadow value. The engine
                                                 and configuration windows never write in the cycles
                                                 of a commit.

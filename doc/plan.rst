@@ -715,3 +715,24 @@ of run R15 called for (plan, Power):
 - ``phase_nco`` puts its rate on a clock gate that opens with the frame's
   first sample (32 flops, 0.04 mW);
 - ``xf_station`` passes ``scan_en`` to the three units for their gates.
+
+Release 1.2 adds a 4-bit band number to every result packet. On the chip the
+result streams of the sixteen cores are merged into one path, and without the
+band a receiver cannot tell which core, and so which sub-band, a packet came
+from. The command stream sets the band in bits 19:16 of a configuration
+packet's header, which release 1.1 ignores, and the core reports it in bits
+19:16 of every chain header and bits 59:56 of the status packet (see the
+Wodonga-XF interface, sections Result packets and Band number). In the RTL,
+``run_control`` carries the band beside the integration length through its
+pending, next, current and readout slots, ``packetizer`` writes it into the
+chain headers and takes it with the integration number for the status packet,
+and ``xf_core`` connects the two to the parser's header register, which
+already holds those bits. We make the change as a functional ECO on the routed
+top of release 1.1 (commit 714c69a), whose RTL and constraints stay frozen so
+that make still rebuilds that database. The RTL change is a patch in ``eco/``
+that make applies to a copy of the project, and the ECO stage edits the routed
+top: new cells are placed in free sites, the 24 new flops join the top's scan
+chains 33 and 34 next to the flops of the same slots, and only the changed nets
+are routed. The partition and the
+partition boundary do not change. The base has no spare cells, so the change
+cannot be made in metal alone.

@@ -54,3 +54,15 @@ eco-paths: eco-layout
 	    $(PNR_EXE) -exit -no_init -threads $(CORE_THREADS) eco/new_paths.tcl > $(ECO)/paths/$$session.log 2>&1 || exit 1; \
 	  echo "$$session: $$(tail -n +2 $(ECO)/paths/$$session/new_paths.txt | tr '\n' ' ')"; \
 	done
+
+# the ECO's netlist proved equal to the patched RTL, the partition as a black box
+.PHONY: eco-equiv
+eco-equiv: eco-layout eco-synth
+	$(STAGE) once $(ECO)/stamps/equiv.sha256 --log $(ECO)/equiv.log \
+	  --inputs $(ECO_RESULTS)/6_final.v $(wildcard $(ECO_COPY)/rtl/*.sv) tools/equiv.py -- \
+	  $(EQUIV_RUN) --top xf_core --netlist $(ECO_RESULTS)/6_final.v \
+	  --rtl $(ECO_COPY)/rtl/xf_pkg.sv $(filter-out %/xf_pkg.sv %/xf_station.sv,$(wildcard $(ECO_COPY)/rtl/*.sv)) \
+	  --blackbox xf_station --libs $(SLOW_LIBS) $(STATION_VIEWS)/xf_station_budget.lib \
+	  --stages $(ECO_SYNTH_DIR)/synth/stages --out $(ECO)/equiv --threads $(CORE_THREADS)
+	tail -1 $(ECO)/equiv.log
+

@@ -59,12 +59,25 @@ def show(path):
 
 # files by stage
 
+# The top may be judged as the ECO left it (CORE_VARIANT=eco): its layout variant, the
+# patched RTL's synthesis and the ECO's sign-off report.
+CORE_VARIANT = os.environ.get("CORE_VARIANT", "base")
+
+
 def results(level):
-    return ROOT / "build" / "flow" / level / "orfs" / "results" / "asap7" / level / "base"
+    variant = CORE_VARIANT if level == "xf_core" else "base"
+    return ROOT / "build" / "flow" / level / "orfs" / "results" / "asap7" / level / variant
 
 
 def synthesized(level):
+    if level == "xf_core" and CORE_VARIANT == "eco":
+        return ROOT / "build" / "eco" / "flow" / level / "synth" / f"{level}.v"
     return ROOT / "build" / "flow" / level / "synth" / f"{level}.v"
+
+
+def signoff_report(level):
+    name = f"{level}_eco" if level == "xf_core" and CORE_VARIANT == "eco" else level
+    return ROOT / "build" / "signoff" / name / "report.json"
 
 
 def layout_files(level, names):
