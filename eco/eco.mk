@@ -66,3 +66,27 @@ eco-equiv: eco-layout eco-synth
 	  --stages $(ECO_SYNTH_DIR)/synth/stages --out $(ECO)/equiv --threads $(CORE_THREADS)
 	tail -1 $(ECO)/equiv.log
 
+# tests of the patched copy
+
+.PHONY: eco-model-test eco-unit eco-cases eco-directed
+
+eco-model-test: eco-copy
+	cd $(ECO_COPY) && python3 -m pytest -q tests/model
+
+# The copy's own fault scripts write into its build folder, which the next copy replaces.
+eco-unit: eco-copy
+	cd $(ECO_COPY) && UNIT_OUT=$(abspath $(ECO))/t_unit tests/unit/top/run.sh
+	cd $(ECO_COPY) && tests/unit/top/faults.sh
+
+# the twelve locked runs written again by the patched model, compared and run
+# on the locked testbench against the patched RTL
+eco-cases: eco-copy
+	eco/tests/cases.sh
+
+# The copy's directed cases and the band cases on the patched RTL, then each on
+# faulty copies of it, which must fail.
+eco-directed: eco-copy
+	cd $(ECO_COPY) && DIRECTED_OUT=$(abspath $(ECO))/t_directed/base tests/directed/run.sh
+	cd $(ECO_COPY) && tests/directed/faults.sh
+	eco/tests/directed.sh
+	eco/tests/faults.sh

@@ -24,7 +24,8 @@ make --no-print-directory function-core SIGNOFF_JOBS=6 > build/ci/function-core.
 core_job=$!
 
 for step in model-test check-cases unit directed lost-resets function-station \
-            ci-checks-station check-floorplan-station equiv-station early; do
+            ci-checks-station check-floorplan-station equiv-station early \
+            eco-copy eco-model-test eco-unit eco-cases eco-directed; do
   begin=$(date +%s)
   make --no-print-directory "$step" > "build/ci/$step.log" 2>&1
   report "$step" $? $(( $(date +%s) - begin ))
