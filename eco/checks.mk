@@ -18,3 +18,10 @@ ECO_XCHECK = SIM_FOUR_STATE="$(SIM_FOUR_STATE)" SIM_FOUR_STATE_NETLIST="$(SIM_FO
              scripts/reset_xcheck.sh
 eco-reset-xcheck: eco-copy eco-layout
 	XCHECK_OUT=$(ECO)/xcheck $(ECO_XCHECK) rtl; rtl=$$?; XCHECK_OUT=$(ECO)/xcheck_netlist $(ECO_XCHECK) netlist && exit $$rtl
+
+
+# the part of the spine where the ECO placed its cells, new cells in red (doc/images/xf_core_eco.png)
+.PHONY: eco-picture
+eco-picture: eco-layout
+	python3 eco/picture.py $(ECO_RESULTS)/6_final.def $(ECO)/xf_core_eco.png --scale 10 \
+	  --lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef
