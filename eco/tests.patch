@@ -81,9 +81,18 @@ diff -u a/model/xfmodel.py b/model/xfmodel.py
          running = self.running
          if self.decided is not None:
              raise CaseError(f"configuration packet at {cycle} falls between a start decision and its start")
-@@ -604,7 +619,8 @@
+@@ -598,13 +613,16 @@
+         running = self.running
+         if running is None or self.frame.number + 1 != running.end_frame:
+             return
++        # No race guard on this read. The cycle loop makes it before it parses a
++        # beat accepted in the same cycle, which is the order of the RTL at phase 1,088.
+         pending = self.pending_config
+         if pending is not None and pending.number == (running.number + 1) & MASK16:
+             self.next_config = pending
              self.pending_config = None
-             self.reads.append(("config", cycle))
+-            self.reads.append(("config", cycle))
++            self.note(cycle, "read", f"configuration for integration {pending.number}")
          else:
 -            self.next_config = Config(True, running.length, (running.number + 1) & MASK16, running.chains)
 +            self.next_config = Config(True, running.length, (running.number + 1) & MASK16, running.chains,
@@ -91,7 +100,7 @@ diff -u a/model/xfmodel.py b/model/xfmodel.py
  
      def start_decision(self, cycle):
          if self.running is not None or self.decided is not None:
-@@ -627,10 +643,10 @@
+@@ -627,10 +645,10 @@
      def begin_integration(self, cycle, config):
          number = self.frame.number
          self.running = Integration(config.number, config.length, config.chains, cycle, number,
@@ -104,7 +113,7 @@ diff -u a/model/xfmodel.py b/model/xfmodel.py
  
      def boundary(self, cycle):
          ending = self.running
-@@ -730,7 +746,7 @@
+@@ -730,7 +748,7 @@
                  for part in range(size):
                      first_lag = part * lags - depth
                      words = [chain_header(station, chain + part, source, size, first_lag,
@@ -113,7 +122,7 @@ diff -u a/model/xfmodel.py b/model/xfmodel.py
                      words += [sum_word(v) for v in values[part * lags:(part + 1) * lags]]
                      packets.append(words)
          return packets
-@@ -753,19 +769,22 @@
+@@ -753,19 +771,22 @@
          packets = []
          merged = {}
          merged_number = None
@@ -167,7 +176,7 @@ diff -u a/model/gen_cases.py b/model/gen_cases.py
 diff -u a/tests/model/test_xfmodel.py b/tests/model/test_xfmodel.py
 --- a/tests/model/test_xfmodel.py
 +++ b/tests/model/test_xfmodel.py
-@@ -433,3 +433,99 @@
+@@ -433,3 +433,145 @@
              current = []
      assert not current and packets == outcome.packets
      assert all(p[0] >> 63 == 1 and len(p) in (1, 1 + xm.LAGS) for p in packets)
@@ -267,6 +276,52 @@ diff -u a/tests/model/test_xfmodel.py b/tests/model/test_xfmodel.py
 +    assert started == [(1, 7), (2, 7), (40, 12)]
 +    headers, statuses = packet_bands(outcome)
 +    assert headers == [(40, 12)] * ALL_CHAINS and statuses == [(40, 12)]
++
++
++# configuration read at phase 1,088
++
++def edge_case(phase, stop_frame):
++    """10 runs two frames with band 1 and the packet for 11 (band 2) is pending
++    when a packet for 12 (band 3) ends at the given phase of the last frame of 10."""
++    case = gc.Case("edge", frame_start(stop_frame + 2) + 3064, 24)
++    case.send_models(gc.model_states(case.rng, [900 + 100 * s for s in range(STATIONS)]), 2, 40)
++    case.chain_sets = [gc.single_chains([(index + step) % STATIONS for index in range(ALL_CHAINS)])
++                       for step in (1, 2, 3)]
++    case.send_config(1, 2, 10, case.chain_sets[0], 100, band=1)
++    case.send_config(1, 1, 11, case.chain_sets[1], frame_start(2) + 2000, band=2)
++    case.edge = case.send_ending(xm.config_packet(1, 1, 12, case.chain_sets[2], band=3), frame_start(3) + phase)
++    case.send_config(0, 1, 13, case.chain_sets[0], frame_start(stop_frame) + 2000, band=5)
++    return case
++
++
++# Up to phase 1,087 the packet for 12 replaces the one for 11 before the read,
++# so 11 runs on with the configuration of 10. From phase 1,088 on it waits
++# behind 11.
++@pytest.mark.parametrize("phase, stop_frame, expected", [
++    (1072, 5, [(10, 1, 2, 0), (11, 1, 2, 0), (12, 3, 1, 2)]),
++    (1087, 5, [(10, 1, 2, 0), (11, 1, 2, 0), (12, 3, 1, 2)]),
++    (1088, 4, [(10, 1, 2, 0), (11, 2, 1, 1), (12, 3, 1, 2)]),
++    (1104, 4, [(10, 1, 2, 0), (11, 2, 1, 1), (12, 3, 1, 2)]),
++])
++def test_config_read_edge(phase, stop_frame, expected):
++    case = edge_case(phase, stop_frame)
++    outcome = xm.simulate(case.stimulus())
++    assert outcome.accepted[case.beat_index(case.edge)] == frame_start(3) + phase
++    found = [(i.number, i.band, i.length, case.chain_sets.index(i.chains)) for i in outcome.integrations()]
++    assert found == expected
++    headers, statuses = packet_bands(outcome)
++    assert headers == [(number, band) for number, band, _, _ in expected for _ in range(ALL_CHAINS)]
++    assert statuses == [(number, band) for number, band, _, _ in expected]
++
++
++def test_packet_in_the_read_cycle_is_taken_after_it():
++    read = frame_start(3) + xm.CONFIG_PHASE
++    outcome = xm.simulate(edge_case(1088, 4).stimulus())
++    assert [(what, detail) for cycle, what, detail in outcome.log if cycle == read] == [
++        ("read", "configuration for integration 11"), ("taken", "configuration for integration 12 run 1")]
++    outcome = xm.simulate(edge_case(1087, 5).stimulus())
++    assert gc.logged(outcome, "replace", read - 1) and not gc.logged(outcome, "read", read)
++    assert gc.logged(outcome, "read", frame_start(5) + xm.CONFIG_PHASE)
 diff -u a/tests/unit/top/packetizer_tb.sv b/tests/unit/top/packetizer_tb.sv
 --- a/tests/unit/top/packetizer_tb.sv
 +++ b/tests/unit/top/packetizer_tb.sv
@@ -555,3 +610,20 @@ diff -u a/tests/directed/faults.sh b/tests/directed/faults.sh
    mark3968 "packet 0 beat 1: got"
  
  # integer delay 319 written unclamped
+diff -u a/tests/cases/README.rst b/tests/cases/README.rst
+--- a/tests/cases/README.rst
++++ b/tests/cases/README.rst
+@@ -149,9 +149,10 @@
+ - A reset falls in a readout that may already have sent a whole packet, or a
+   reset starts while a command beat or a result beat could move.
+ - A packet is taken within 16 cycles of the read of its slot (the engine's
+-  read at phase 64, the configuration read at phase 1,088 or the start
+-  decision), or a configuration packet arrives between a start decision and
+-  its start.
++  read at phase 64 or the start decision), or a configuration packet arrives
++  between a start decision and its start. The configuration read at phase
++  1,088 has no such guard, because the model gives its exact outcome (Wodonga-XF
++  interface, section When requests meet).
+ - A realignment cuts a frame whose models still move, or an integration uses
+   a corrected sample of the frame after a realignment, or one that depends on
+   lane samples from before R+4.

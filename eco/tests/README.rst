@@ -18,22 +18,26 @@ of ``run_control`` and the packetizer and checks the band there. In
 ``tests/directed/faults.sh`` it moves four line numbers to where the patched RTL
 has those lines, and lets one expected status word carry any band.
 
+The patch also makes the model give the exact outcome at the configuration
+read at phase 1,088, where the band shows which packet the read took (see
+Configuration read at phase 1,088 below).
+
 Targets
 -------
 
 =================== ====================================================================== ======
 Target              What it runs                                                           Time
 =================== ====================================================================== ======
-``eco-model-test``  the model tests in the copy                                            12 s
+``eco-model-test``  the model tests in the copy                                            11 s
 ``eco-unit``        the top's unit benches in the copy, then the copy's own unit faults    9 s
-``eco-cases``       the twelve locked runs written again by the patched model, compared    38 s
+``eco-cases``       the twelve locked runs written again by the patched model, compared    35 s
                     with ``tests/cases``, then run on the locked testbench
-``eco-directed``    the copy's directed cases and their faults, then the band cases on the 81 s
+``eco-directed``    the copy's directed cases and their faults, then the band cases on the 79 s
                     locked testbench, then the band faults
 =================== ====================================================================== ======
 
 Each target makes the copy again first. CI runs ``eco-copy`` and the four
-targets after its other steps, 140 s in all. The band cases and the regenerated
+targets after its other steps, 134 s in all. The band cases and the regenerated
 cases run on the repository's own ``tb/`` and ``tests/bench/run.sh``, never on
 the copy's, with ``RTL_DIR`` set to the patched RTL.
 
@@ -102,10 +106,35 @@ Case           Cycles  What it checks
 ``bandreject`` 31,952  A replaced packet, a wrong length field, a ``cmd_tlast`` on the third
                        beat and a late packet, each with a band, and a packet for 503 that
                        waits while 502 runs on with 501's band.
+``edge1087``   31,952  The packet for 12 (band 3) ends at phase 1,087 of the last frame of
+                       10 (band 1) and replaces the one for 11 (band 2) before the read.
+                       11 runs on with the length, chains and band of 10.
+``edge1088``   27,856  The same packet ends at phase 1,088 and waits behind 11, which runs
+                       with band 2. 12 follows with band 3.
 ============== ======= ================================================================
 
-All six pass on the patched RTL from reset, and also from two random starts and
+All eight pass on the patched RTL from reset, and also from two random starts and
 the all-ones start of the bench.
+
+Configuration read at phase 1,088
+---------------------------------
+
+The read of the pending slot at phase 1,088 takes the packet that was pending
+before that cycle, as given in the Wodonga-XF interface, section When requests
+meet. The model already makes the read before it parses a beat accepted in
+the same cycle, which is the order of the RTL, but it refused any case with a
+configuration packet taken within 16 cycles of the read. The patch removes that
+guard for this read alone. The guards on the engine's read at phase 64 and on
+the start decision stay. The patch changes the list of what the generator refuses
+in the copy's notes on the locked cases to match.
+
+Five model tests cover the edge. Four of them accept the last beat of the
+packet for 12 at phase 1,072, 1,087, 1,088 or 1,104 and check the number, band,
+length and chains of every integration and the band of every packet. The fifth
+checks that the read at phase 1,088 is logged before the packet taken in
+the same cycle. With the old guard put back, three of the five fail (1,088,
+1,104 and the log order), all by refusal. The band cases ``edge1087`` and
+``edge1088`` carry the two sides of the edge to the locked testbench.
 
 Faults
 ------
@@ -118,34 +147,47 @@ every faulty copy.
 ==================== ================================================== ============== ==================================
 Fault                Edit                                               Named case     Band cases that fail
 ==================== ================================================== ============== ==================================
-``readout_next``     readout slot loaded from the next slot             bandvalues     all six
+``readout_next``     readout slot loaded from the next slot             bandvalues     all eight
 ``readout_reload``   readout slot loaded again at the next slot's       bandcommit     all but bandfold and bandstop
                      write
-``parser_reversed``  band bits reversed at the parser                   bandvalues     all six
-``header_shift``     chain header band one bit high                     bandvalues     all six
-``status_swap``      status band bits 3 and 2 swapped                   bandvalues     all but bandstop
-``next_reset``       next slot keeps the current band unless the        bandreset      all six
+``parser_reversed``  band bits reversed at the parser                   bandvalues     all eight
+``header_shift``     chain header band one bit high                     bandvalues     all eight
+``status_swap``      status band bits 3 and 2 swapped                   bandvalues     all but bandstop, edge1087 and
+                                                                                       edge1088
+``next_reset``       next slot keeps the current band unless the        bandreset      all eight
                      pending packet names the next integration
 ``fold_earlier``     folded status keeps the earlier readout's band     bandfold       bandfold
 ``status_live``      status band read from the readout slot when built  bandfold       bandfold
-``stop_band``        a stop's band given to the integration it ends     bandstop       all six
-``pend_ungated``     pending band outside its clock gate                bandreject     bandreject
-``pend_kept``        pending band kept when a packet is replaced        bandreject     bandreject
-``continue_pending`` integration that runs on takes the pending band    bandreject     bandreject
+``stop_band``        a stop's band given to the integration it ends     bandstop       all eight
+``pend_ungated``     pending band outside its clock gate                bandreject     bandreject, edge1088
+``pend_kept``        pending band kept when a packet is replaced        bandreject     bandreject, edge1087, edge1088
+``continue_pending`` integration that runs on takes the pending band    bandreject     bandreject, edge1087
+``read_late``        configuration read one cycle late, so it takes     edge1088       edge1088
+                     the packet accepted in its own cycle
+``read_early``       configuration read one cycle early, so a packet    edge1087       edge1087
+                     accepted at phase 1,087 waits
 ==================== ================================================== ============== ==================================
 
-All twelve faults are caught and none is missed. ``readout_reload`` fails at
+All fourteen faults are caught and none is missed. ``readout_reload`` fails at
 packet 17 of the readout of 60 (cycle 17,864, phase 1,264), which shows that the
 readout is still sending when the next slot is written. ``next_reset`` fails in
 ``bandreset`` at the first header after the reset (band 6 from before it where
 10 was configured). In the other cases it fails at the first start after power-up,
 because the two-state bench starts the band registers at 0.
 
-We also ran the faults by hand on the two unit benches that carry the band. They
-catch nine of the twelve. ``parser_reversed`` lies outside them, and
+The two read faults move the decode of phase 1,088 in ``run_control`` by one
+cycle, and the CHAIN_CFG writes with it. Both fail at packet 41, the first
+header of 11. On ``read_late`` that header of ``edge1088`` shows band 1 and a
+length of two frames where band 2 and one frame were expected, and
+``read_early`` gives ``edge1087`` the reverse. The six other band cases pass on
+both, so only the edge cases catch them.
+
+We also ran the first twelve faults by hand on the two unit benches that carry
+the band. They catch nine of the twelve. ``parser_reversed`` lies outside them, and
 ``pend_ungated`` and ``readout_reload`` pass them. On the twelve regenerated
 cases, ``fold_earlier`` and ``status_live`` pass every case, so only
-``bandfold`` catches them.
+``bandfold`` catches them. We did not run the two read faults on the unit
+benches or on the regenerated cases.
 
 Other runs
 ----------
@@ -153,7 +195,7 @@ Other runs
 ============================================ ========================================
 Run                                          Result
 ============================================ ========================================
-model tests in the copy                      68 passed (47 before the patch)
+model tests in the copy                      73 passed (47 before the patch)
 unit benches of the top in the copy          4 of 4 pass, 10 of 10 unit faults caught
 directed cases of the project in the copy    6 of 6 pass, 6 of 6 faults caught
 ============================================ ========================================
@@ -172,3 +214,12 @@ or replaced packet's band from the one that was taken, so the bench run on the
 model's cases is the exact check. We chose the faults and wrote the band cases
 knowing them. The unit bench of ``run_control`` draws the bands at random, so
 two configurations in a row can share a band there.
+
+The bench sees the edge only at phases 1,087 and 1,088, while an integration
+runs and the read finds a packet for the integration after next. Phases 1,072
+and 1,104 are checked in the model alone. While stopped, the RTL also copies
+the pending slot at phase 1,088 of every frame. The model leaves that copy out,
+because only a packet accepted before the frame began can start at the next
+boundary. No case puts a packet next to that copy. Both read faults move the whole read. A fault that only lets
+the next slot take a packet accepted in the read's cycle, with the read itself
+in place, is not in the list.

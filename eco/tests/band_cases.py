@@ -221,6 +221,44 @@ def run_bandreject():
     return case, check
 
 
+# Integration 10 runs two frames with band 1 and the packet for 11 (band 2)
+# is pending when the last beat of a packet for 12 (band 3) is accepted next
+# to the read at phase 1,088 of the last frame of 10. At phase 1,087 it
+# replaces the packet for 11 before the read, so 11 runs on with the length,
+# chains and band of 10. At phase 1,088 it waits behind 11 for the next read.
+def edge_case(name, phase):
+    replaced = phase < xm.CONFIG_PHASE
+    stop_frame = 5 if replaced else 4
+    case = cases.Case(name, S(stop_frame + 2) + TAIL, 507)
+    send_models(case, base=1200)
+    chain_sets = [crossed_chains(step) for step in (1, 2, 3)]
+    case.send_config(1, 2, 10, chain_sets[0], 100, band=1)
+    case.send_config(1, 1, 11, chain_sets[1], S(2) + 2000, band=2)
+    edge = case.send_ending(xm.config_packet(1, 1, 12, chain_sets[2], band=3), S(3) + phase)
+    case.send_config(0, 1, 13, chain_sets[0], S(stop_frame) + 2000, band=5)
+    if replaced:
+        expected = [(10, 1, 2, 0), (11, 1, 2, 0), (12, 3, 1, 2)]
+    else:
+        expected = [(10, 1, 2, 0), (11, 2, 1, 1), (12, 3, 1, 2)]
+
+    def check(outcome):
+        cases.expect(outcome.accepted[case.beat_index(edge)] == S(3) + phase, f"12 taken at phase {phase}")
+        found = [(i.number, i.band, i.length, chain_sets.index(i.chains)) for i in cases.integrations(outcome)]
+        cases.expect(found == expected, f"integrations {found}")
+        readouts = [(number, band) for number, band, _, _ in expected]
+        cases.expect(chain_bands(outcome) == whole(readouts), f"chain packets {chain_bands(outcome)}")
+        cases.expect(status_bands(outcome) == readouts, f"status packets {status_bands(outcome)}")
+    return case, check
+
+
+def run_edge1087():
+    return edge_case("edge1087", xm.CONFIG_PHASE - 1)
+
+
+def run_edge1088():
+    return edge_case("edge1088", xm.CONFIG_PHASE)
+
+
 RUNS = {
     "bandvalues": run_bandvalues,
     "bandcommit": run_bandcommit,
@@ -228,6 +266,8 @@ RUNS = {
     "bandreset": run_bandreset,
     "bandstop": run_bandstop,
     "bandreject": run_bandreject,
+    "edge1087": run_edge1087,
+    "edge1088": run_edge1088,
 }
 
 

@@ -9,7 +9,7 @@ copy=$root/build/eco/project
 out=$root/${BAND_OUT:-build/eco/t_directed}
 rtl=${RTL_DIR:-$copy/rtl}
 jobs=${BAND_JOBS:-3}
-names=${*:-bandvalues bandcommit bandfold bandreset bandstop bandreject}
+names=${*:-bandvalues bandcommit bandfold bandreset bandstop bandreject edge1087 edge1088}
 mkdir -p "$out"
 
 if [ ! -f "$copy/eco/tests/band_cases.py" ]; then

@@ -1,6 +1,7 @@
 #!/bin/sh
-# Each fault below is a plausible slip in carrying the band. The named band case
-# must fail on a copy of the patched RTL with that fault, at a packet header.
+# Each fault below is a plausible slip in carrying the band or in timing the
+# configuration read. The named band case must fail on a copy of the patched
+# RTL with that fault, at a packet header.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -13,7 +14,7 @@ all=no
 if [ "${1:-}" = "--all" ]; then
   all=yes
 fi
-targets="bandvalues bandcommit bandfold bandreset bandstop bandreject"
+targets="bandvalues bandcommit bandfold bandreset bandstop bandreject edge1087 edge1088"
 
 rm -rf "$out"
 mkdir -p "$out"
@@ -88,6 +89,14 @@ fault pend_kept run_control.sv \
 # integration that runs on takes the pending band
 fault continue_pending run_control.sv \
   "s/^      next_band <= cur_band;/      next_band <= pend_band;/" bandreject
+
+# configuration read a cycle late, so it takes the packet accepted in its own cycle
+fault read_late run_control.sv \
+  "s/(phase == CONFIG_PHASE - 12'd1)/(phase == CONFIG_PHASE)/" edge1088
+
+# configuration read a cycle early, so a packet accepted at phase 1,087 waits
+fault read_early run_control.sv \
+  "s/(phase == CONFIG_PHASE - 12'd1)/(phase == CONFIG_PHASE - 12'd2)/" edge1087
 
 # cases from the copy's model, shared by every faulty copy
 if ! python3 "$copy/eco/tests/band_cases.py" --out "$out/tests/cases" > "$out/gen.log" 2>&1; then
