@@ -533,3 +533,105 @@ was corrected. The RTL is unchanged.
        faulty copy that must fail. The mark meeting a start decision was
        run once outside the benches, where the model and the RTL agreed,
        and is not in a bench.
+
+Band number review
+------------------
+
+Release 1.2 adds a band number to every result packet. The changed text was
+reviewed apart from the work on the change, against the requirements and the
+interface specification, with the RTL patch and the ECO's layout reports.
+Concrete cases were worked through the document and the RTL and run on the
+locked testbench against the patched RTL, and only faults that a case could
+show were kept. DR-43 to DR-46 came from that review, DR-47 and DR-48 from the
+work on the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-43
+     - The plan and the integration notes said that the new flops join
+       chains 32 to 35 and gave the chain lengths of release 1.1. The ECO
+       puts twelve flops on each of chains 33 and 34 (1,346 flops each), so
+       a tester built from the table checks ``scan_out[33]`` and
+       ``scan_out[34]`` twelve cycles early.
+     - medium
+     - The integration notes give the lengths of release 1.2 (chains 33 and
+       34 at 1,346, 5,360 flops in the top, 54,136 in all) and the plan
+       names the two chains.
+     - The scan flush of the ECO's netlist, which traces every chain
+       (``make eco-scan-shift``, run R24).
+   * - DR-44
+     - A configuration packet whose last beat is accepted in the cycle of
+       the read at phase 1,088 had no stated outcome. With integration 10
+       running two frames, 11's packet pending and the last beat of 12's at
+       S(3)+1,088, the RTL reads 11's packet and keeps 12's pending; one
+       cycle earlier, 12's replaces 11's and 11 runs on with 10's
+       configuration. The band makes the difference visible, but it holds
+       for the length and chains of release 1.1 too.
+     - medium
+     - The interface's row on two configuration packets gives the edge: a
+       packet accepted at phase 1,087 or earlier is read at 1,088, one
+       accepted at 1,088 waits for the next read.
+     - Band cases ``edge1087`` and ``edge1088`` on the locked testbench
+       (``make eco-directed``), with a faulty copy that moves the edge by
+       a cycle.
+   * - DR-45
+     - The note on command streams written for release 1.1 said that such a
+       stream reports band 0 only if it writes bits 19:16 as 0, and
+       otherwise gets those values back. Values in stops and in dropped or
+       replaced packets never appear: in the 1.1 case ``short`` the stop for
+       781 carries 10, yet 777 to 780 report 8.
+     - low
+     - The interface says that an integration reports bits 19:16 of the
+       packet that it ran with, and that those of stops and of dropped or
+       replaced packets never appear.
+     - The regenerated cases and their comparison (``make eco-cases``).
+   * - DR-46
+     - The change asks for band 0 after reset until a configuration commits,
+       while the band registers have no reset. In functional mode no result
+       packet can be sent in that time, but a scan unload before the first
+       configuration shows the values from before the reset.
+     - low
+     - The interface states both: no port shows a band before the first
+       commit after a reset, and a scan unload shows the old values. The
+       RTL keeps the band registers without a reset, like the length and
+       number beside them.
+     - Band case ``bandreset`` (a reset in mid-readout, then the first
+       configuration) with the faulty copy ``next_reset``; the four-state
+       reset runs of the patched RTL and of the ECO's netlist
+       (``make eco-reset-xcheck``). The scan unload is not in a test.
+   * - DR-47
+     - The twelve locked cases fill the reserved bits of a configuration
+       header at random, bits 19:16 included. Under release 1.2 every
+       integration reports those bits as its band, so all twelve cases fail
+       on the patched RTL at the first chain header.
+     - high
+     - None in the design: the locked cases expect band 0 where the
+       release asks for the configured band. The miss is listed in
+       ``signoff/pending``.
+     - The same twelve runs written again by the patched model, compared
+       with the locked ones (only the band fields differ) and run on the
+       locked testbench (``make eco-cases``).
+   * - DR-48
+     - The router moved short segments of 46 nets next to the new cells'
+       pins to clear the spacing markers of its first pass, so the ECO
+       routes 201 nets, not only the 155 that it changed.
+     - low
+     - None yet. The goal of 155 nets stays, and the miss is listed in
+       ``signoff/pending``.
+     - The ECO's sign-off, check ``frozen`` (figure ``nets_rerouted``).
+
+The review found no fault in these cases: a configuration with a new band
+committed while the previous integration's packets are still being sent
+(they keep the old band, also under back-pressure); one status packet that
+reports two readouts (it carries the later number and band); a reset in
+mid-readout followed by the first configuration; a stop, a malformed packet
+and the shortest integrations with the band changing every time; the ports,
+fields and latencies outside the band; and hold at the fast corner on the new
+paths, whose worst is +12.4 ps on a scan link (run R24).

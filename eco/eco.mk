@@ -8,13 +8,13 @@ ECO_PATCHES := eco/rtl.patch $(wildcard eco/tests.patch)
 
 .PHONY: eco-copy
 
-# The project's committed files, copied and patched. The copy is made again whenever a
-# patch or a committed file differs from what it was made from.
+# The project's committed files, copied and patched. Only the files that differ are
+# replaced, since the sign-off and the simulations read the copy while other steps remake it.
 eco-copy:
-	rm -rf $(ECO_COPY).new && mkdir -p $(ECO_COPY).new
-	git ls-files -z | xargs -0 cp --parents -t $(ECO_COPY).new
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_COPY).new < $$patch || exit 1; done
-	rm -rf $(ECO_COPY) && mv $(ECO_COPY).new $(ECO_COPY)
+	new=$(ECO_COPY).new.$$$$; rm -rf $$new && mkdir -p $$new && \
+	git ls-files -z | xargs -0 cp --parents -t $$new && \
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $$new < $$patch || exit 1; done && \
+	mkdir -p $(ECO_COPY) && rsync -a --checksum --delete --exclude /build $$new/ $(ECO_COPY)/; status=$$?; rm -rf $$new; exit $$status
 	@echo "patched copy in $(ECO_COPY)"
 
 # The patched RTL synthesized as the base's top was, against the same partition view: the
