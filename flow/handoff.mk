@@ -4,9 +4,12 @@ HANDOFF      ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF)_work
 HANDOFF_FROM ?= build
 HANDOFF_CHECKOUT := $(patsubst %/,%,$(dir $(abspath $(HANDOFF_FROM))))
-HANDOFF_SIGNOFF  ?= $(HANDOFF_FROM)/signoff/xf_core/report.json
+# Release 1.2's top is the ECO's layout, signed off as xf_core_eco.
+export HANDOFF_CORE_VARIANT ?= eco
+HANDOFF_CORE_NAME := $(if $(filter eco,$(HANDOFF_CORE_VARIANT)),xf_core_eco,xf_core)
+HANDOFF_SIGNOFF  ?= $(HANDOFF_FROM)/signoff/$(HANDOFF_CORE_NAME)/report.json
 HANDOFF_STATION_SIGNOFF ?= $(HANDOFF_FROM)/signoff/xf_station/report.json
-HANDOFF_LAYOUT   := $(HANDOFF_FROM)/flow/xf_core/orfs/results/asap7/xf_core/base
+HANDOFF_LAYOUT   := $(HANDOFF_FROM)/flow/xf_core/orfs/results/asap7/xf_core/$(HANDOFF_CORE_VARIANT)
 
 # Read-back slack may differ from sign-off's by 5 ps, half a percent of the period and less
 # than the 8 ps hold uncertainty. Both time the same netlist, models and constraints, and
@@ -15,7 +18,7 @@ HANDOFF_LAYOUT   := $(HANDOFF_FROM)/flow/xf_core/orfs/results/asap7/xf_core/base
 HANDOFF_MARGIN ?= 5
 
 # The flow runs first only for this checkout's own build; another build is packed as it stands.
-HANDOFF_FIRST := $(if $(filter build,$(HANDOFF_FROM)),views-station gds-core)
+HANDOFF_FIRST := $(if $(filter build,$(HANDOFF_FROM)),views-station $(if $(filter eco,$(HANDOFF_CORE_VARIANT)),eco-layout,gds-core))
 
 HANDOFF_PACK = python3 scripts/handoff.py --build $(HANDOFF_FROM) --checkout $(HANDOFF_CHECKOUT) \
                  --out $(HANDOFF) --work $(HANDOFF_WORK) $(addprefix --signoff ,$(HANDOFF_SIGNOFF) $(HANDOFF_STATION_SIGNOFF))
@@ -42,7 +45,8 @@ handoff: $(HANDOFF_FIRST)
 # used, and loads in any timer; the top's models and the read-back below use those copies.
 define resolve_sdc
 	python3 scripts/resolve_sdc.py --sdc $(HANDOFF)/$(1)/$(1).$(2).sdc --corner $(3) \
-	  --effective $(HANDOFF_FROM)/signoff/$(1)/timing/$(2)/$(3)/effective.sdc --out $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc
+	  --effective $(HANDOFF_FROM)/signoff/$(if $(filter xf_core,$(1)),$(HANDOFF_CORE_NAME),$(1))/timing/$(2)/$(3)/effective.sdc \
+	  --out $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc
 
 endef
 

@@ -11,8 +11,14 @@ import time
 from pathlib import Path
 
 STATION = "flow/xf_station/orfs/results/asap7/xf_station/base"
-CORE = "flow/xf_core/orfs/results/asap7/xf_core/base"
 STATION_LOGS = "flow/xf_station/orfs/logs/asap7/xf_station/base"
+
+# The top of release 1.2 is the ECO's layout variant (HANDOFF_CORE_VARIANT=eco), signed
+# off as xf_core_eco; the base's is release 1.1's.
+VARIANT = os.environ.get("HANDOFF_CORE_VARIANT", "base")
+CORE = f"flow/xf_core/orfs/results/asap7/xf_core/{VARIANT}"
+CORE_STAMP = "flow/xf_core/stamps/" + ("eco_" if VARIANT == "eco" else "")
+CORE_SIGNOFF = "signoff/xf_core_eco" if VARIANT == "eco" else "signoff/xf_core"
 
 # hand-off name, where the file comes from (the build or the checkout that made it), and
 # the stamp or log of the run that wrote it. The parasitics are those that sign-off
@@ -29,10 +35,10 @@ COPIES = [
     ("xf_station/xf_station.spef", "build", "signoff/xf_station/parasitics/SS.spef", "signoff/xf_station/report.json"),
     ("xf_station/xf_station.func.sdc", "checkout", "constraints/xf_station.func.sdc", "git"),
     ("xf_station/xf_station.shift.sdc", "checkout", "constraints/xf_station.shift.sdc", "git"),
-    ("xf_core/xf_core.gds", "build", f"{CORE}/6_final.gds", "flow/xf_core/stamps/gds.sha256"),
-    ("xf_core/xf_core.v", "build", f"{CORE}/6_final.v", "flow/xf_core/stamps/6_report.sha256"),
+    ("xf_core/xf_core.gds", "build", f"{CORE}/6_final.gds", f"{CORE_STAMP}gds.sha256"),
+    ("xf_core/xf_core.v", "build", f"{CORE}/6_final.v", f"{CORE_STAMP}6_report.sha256"),
     ("xf_core/xf_station.v", "build", f"{STATION}/6_final.v", "flow/xf_station/stamps/6_report.sha256"),
-    ("xf_core/xf_core.spef", "build", "signoff/xf_core/parasitics/SS.spef", "signoff/xf_core/report.json"),
+    ("xf_core/xf_core.spef", "build", f"{CORE_SIGNOFF}/parasitics/SS.spef", f"{CORE_SIGNOFF}/report.json"),
     ("xf_core/xf_core.func.sdc", "checkout", "constraints/xf_core.func.sdc", "git"),
     ("xf_core/xf_core.shift.sdc", "checkout", "constraints/xf_core.shift.sdc", "git"),
 ]
