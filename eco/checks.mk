@@ -44,3 +44,14 @@ eco-standin:
 	grep -v '^xf_core_eco:bench ' signoff/pending > $(ECO_STANDIN)/signoff/pending
 	cd $(ECO_STANDIN) && signoff run signoff/xf_core_eco.toml --only design,bench,coverage,mutants,gatesim \
 	  -j $(SIGNOFF_JOBS) --out $(abspath $(SO))/xf_core_eco.standin
+
+# Checksums of the ECO's layout and the patched RTL's synthesis, beside the bases' own
+# (runs/checksums.txt): a rebuild of release 1.2 must repeat them.
+ECO_CHECKSUMS := runs/checksums_eco.txt
+
+.PHONY: record-checksums-eco check-checksums-eco
+record-checksums-eco:
+	python3 scripts/checksums.py --eco --write $(ECO_CHECKSUMS) --run $(RUN)
+
+check-checksums-eco:
+	python3 scripts/checksums.py --eco --check $(ECO_CHECKSUMS)

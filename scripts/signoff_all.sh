@@ -57,6 +57,7 @@ station_job=$!
 step core-layout make --no-print-directory place-core gds-core check-floorplan-core
 step base-checksums make --no-print-directory check-checksums
 step eco-layout make --no-print-directory eco-synth eco-layout eco-flat eco-paths
+step eco-checksums make --no-print-directory check-checksums-eco
 step eco-equiv make --no-print-directory eco-equiv
 
 # The port budget table may fail only on the groups that signoff/pending lists as open.
