@@ -42,7 +42,7 @@ eco-standin:
 	  ln -s $(CURDIR)/$$entry $(ECO_STANDIN)/$$entry; done
 	ln -s $(abspath $(ECO))/t_cases/tests/cases $(ECO_STANDIN)/tests/cases
 	grep -v '^xf_core_eco:bench ' signoff/pending > $(ECO_STANDIN)/signoff/pending
-	cd $(ECO_STANDIN) && signoff run signoff/xf_core_eco.toml --only design,bench,coverage,mutants,gatesim \
+	cd $(ECO_STANDIN) && signoff run signoff/xf_core_eco.toml --only design,bench,coverage,mutants,gatesim,power,ir \
 	  -j $(SIGNOFF_JOBS) --out $(abspath $(SO))/xf_core_eco.standin
 
 # Checksums of the ECO's layout and the patched RTL's synthesis, beside the bases' own

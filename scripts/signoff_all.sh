@@ -83,6 +83,7 @@ wait $station_job
   step reset-xcheck make --no-print-directory eco-reset-xcheck
   step eco-cases make --no-print-directory eco-cases
   step eco-directed make --no-print-directory eco-directed
+  step eco-standin make --no-print-directory eco-standin SIGNOFF_JOBS=4
 ) &
 sim_job=$!
 step signoff-xf_core_eco signoff run signoff/xf_core_eco.toml -j "$CORE_JOBS"
