@@ -47,6 +47,7 @@ R21    xf_core    sign-off    11,745       +62.7     0        +5.8   -        0 
 R22    xf_station sign-off    24,542       +28.2     0        +3.2   -        0     4,345        `r22_survivors.rst`_
 R22    xf_core    sign-off    11,745       +62.7     0        +5.8   -        0     2,772        `r22_survivors.rst`_
 R23    xf_station unit bench  -            -         -        -      -        -     -            `r23_interface.rst`_
+R24    xf_core    ECO         11,830       +62.7     0        +5.7   -        0     2,784        `r24_eco.rst`_
 ====== ========== =========== ============ ========= ======== ====== ======== ===== ============ ===========================
 
 R05 rows give flat timing (both levels' netlists with every copy's parasitics),
@@ -101,6 +102,14 @@ and seven of sixteen in a second round. The unit benches and six directed cases 
 the locked testbench (``make directed``) now catch each of them, and a faulty copy of
 each must fail in ``make unit`` or ``make directed``.
 
+R24 made release 1.2's band number as a functional ECO on the routed top of release
+1.1 (84 cells added, 12 removed, none moved) and ran the ECO top's whole sign-off: 23
+checks passed, those that run the locked cases failed because the cases fill the new
+band bits at random, and the ECO routed 46 nets more than it changed. Both are rows
+of ``signoff/pending``, and the function checks pass on the cases written again by
+the patched model. Its record gives the before-and-after table of release 1.1 and
+the ECO.
+
 Mutants, coverage and random starts are in `r09_mutants_coverage.rst`_. The four-state
 reset run on both levels' netlists is `r10_reset_netlist.rst`_, and the hand-off views
 and their read-back are `r11_handoff.rst`_; the hand-off SDCs that load without the
@@ -133,3 +142,4 @@ the figures of the last whole sign-off run of each level.
 .. _r20_rebuild.rst: r20_rebuild.rst
 .. _r22_survivors.rst: r22_survivors.rst
 .. _r23_interface.rst: r23_interface.rst
+.. _r24_eco.rst: r24_eco.rst

@@ -13,7 +13,7 @@ LIMIT = 3.0
 
 
 def inputs(level=None):
-    return {"reports": [views.signoff_report(name) for name in ("xf_station", "xf_core")]}
+    return {"reports": [views.workload_report(name) for name in ("xf_station", "xf_core")]}
 
 
 def digest(path):

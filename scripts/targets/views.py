@@ -80,6 +80,14 @@ def signoff_report(level):
     return ROOT / "build" / "signoff" / name / "report.json"
 
 
+def workload_report(level):
+    """The report that measured a level's workload: the ECO top's sign-off cannot run the
+    locked workload, so its power and IR drop come from the stand-in (make eco-standin)."""
+    if level == "xf_core" and CORE_VARIANT == "eco":
+        return ROOT / "build" / "so" / "xf_core_eco.standin" / "report.json"
+    return signoff_report(level)
+
+
 def layout_files(level, names):
     return [results(level) / name for name in names]
 
