@@ -43,6 +43,7 @@ eco-flat: eco-layout
 # worst setup and hold of the paths that the ECO made, in each mode at each corner
 .PHONY: eco-paths
 eco-paths: eco-layout
+	mkdir -p $(addprefix $(ECO)/paths/,$(FLAT_SESSIONS))
 	for session in $(FLAT_SESSIONS); do \
 	  mode=$${session%_*}; corner=$${session#*_}; \
 	  lib=$$( [ $$corner = slow ] && echo SS || echo FF ); \
