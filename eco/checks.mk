@@ -35,7 +35,7 @@ ECO_STANDIN := $(ECO)/standin
 .PHONY: eco-standin
 eco-standin:
 	test -d $(ECO)/t_cases/tests/cases || { echo "no regenerated cases, run make eco-cases"; exit 1; }
-	rm -rf $(ECO_STANDIN) && mkdir -p $(ECO_STANDIN)/tests
+	rm -rf $(ECO_STANDIN) && mkdir -p $(ECO_STANDIN)/tests $(SO)
 	mkdir -p $(ECO_STANDIN)/signoff
 	for entry in $(filter-out tests signoff,$(wildcard *)); do ln -s $(CURDIR)/$$entry $(ECO_STANDIN)/$$entry; done
 	for entry in $(filter-out tests/cases,$(wildcard tests/*)) $(filter-out signoff/pending,$(wildcard signoff/*)); do \
