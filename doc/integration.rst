@@ -333,9 +333,10 @@ source of each core must write that core's band into every configuration
 packet it sends. A packet with these bits at 0 sets band 0 from the
 integration that it names. We suggest band k for the core that processes
 sub-band k. The core does not check the band, and two cores given the same
-band cannot be told apart. A command source written for release 1.1 reports
-band 0 only if it writes bits 19:16 of the header as 0, since release 1.1
-ignored them.
+band cannot be told apart. Release 1.1 ignored bits 19:16 of the header. A
+command source written for it that writes them as 0 in every configuration
+packet reports band 0, and one that fills them reports the values of the
+packets that its integrations ran with.
 
 Each core sends whole packets, with ``res_tvalid`` high from the header to the
 ``res_tlast`` beat, in a fixed order: the 40 chain packets of a readout,
