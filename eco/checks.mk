@@ -31,6 +31,11 @@ eco-picture: eco-layout
 # run on the same twelve runs written again by the patched model (make eco-cases), in a
 # copy of the project's root made of links, with tests/cases replaced.
 ECO_STANDIN := $(ECO)/standin
+ECO_STANDIN_CHECKS := design,bench,coverage,mutants,gatesim,power,ir
+comma := ,
+
+# The pending rows of these checks name the locked cases as their cause, and nothing
+# fails under them here, so the stand-in's copy of the pending list leaves them out.
 
 .PHONY: eco-standin
 eco-standin:
@@ -41,8 +46,8 @@ eco-standin:
 	for entry in $(filter-out tests/cases,$(wildcard tests/*)) $(filter-out signoff/pending,$(wildcard signoff/*)); do \
 	  ln -s $(CURDIR)/$$entry $(ECO_STANDIN)/$$entry; done
 	ln -s $(abspath $(ECO))/t_cases/tests/cases $(ECO_STANDIN)/tests/cases
-	grep -v '^xf_core_eco:bench ' signoff/pending > $(ECO_STANDIN)/signoff/pending
-	cd $(ECO_STANDIN) && signoff run signoff/xf_core_eco.toml --only design,bench,coverage,mutants,gatesim,power,ir \
+	grep -v -E '^xf_core_eco:($(subst $(comma),|,$(ECO_STANDIN_CHECKS)))[ :]' signoff/pending > $(ECO_STANDIN)/signoff/pending
+	cd $(ECO_STANDIN) && signoff run signoff/xf_core_eco.toml --only $(ECO_STANDIN_CHECKS) \
 	  -j $(SIGNOFF_JOBS) --out $(abspath $(SO))/xf_core_eco.standin
 
 # Checksums of the ECO's layout and the patched RTL's synthesis, beside the bases' own
