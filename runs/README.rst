@@ -48,6 +48,10 @@ R22    xf_station sign-off    24,542       +28.2     0        +3.2   -        0 
 R22    xf_core    sign-off    11,745       +62.7     0        +5.8   -        0     2,772        `r22_survivors.rst`_
 R23    xf_station unit bench  -            -         -        -      -        -     -            `r23_interface.rst`_
 R24    xf_core    ECO         11,830       +62.7     0        +5.7   -        0     2,784        `r24_eco.rst`_
+R25    xf_station sign-off    24,542       +28.2     0        +3.2   -        0     4,345        `r25_release.rst`_
+R25    xf_core    ECO open    11,830       +62.7     0        +5.7   -        0     2,784        `r25_release.rst`_
+R26    both       layout      24,542       -         -        -      -        -     -            `r25_release.rst`_
+R27    both       layout      24,935       -         -        -      -        -     -            `r25_release.rst`_
 ====== ========== =========== ============ ========= ======== ====== ======== ===== ============ ===========================
 
 R05 rows give flat timing (both levels' netlists with every copy's parasitics),
@@ -110,6 +114,12 @@ of ``signoff/pending``, and the function checks pass on the cases written again 
 the patched model. Its record gives the before-and-after table of release 1.1 and
 the ECO.
 
+R25 is ``make signoff`` from a clean checkout for release 1.2, at 8f60b00: the
+partition passed, the ECO top was open on the rows of ``signoff/pending`` only, and
+the stand-in step failed on its own recipe while all of its checks passed; mended at
+02bf9aa, it passed on the same build, and 02bf9aa names release 1.2. R26 and R27
+laid out releases 1.1 and 1.0 again from their commits with their recorded checksums.
+
 Mutants, coverage and random starts are in `r09_mutants_coverage.rst`_. The four-state
 reset run on both levels' netlists is `r10_reset_netlist.rst`_, and the hand-off views
 and their read-back are `r11_handoff.rst`_; the hand-off SDCs that load without the
@@ -143,3 +153,4 @@ the figures of the last whole sign-off run of each level.
 .. _r22_survivors.rst: r22_survivors.rst
 .. _r23_interface.rst: r23_interface.rst
 .. _r24_eco.rst: r24_eco.rst
+.. _r25_release.rst: r25_release.rst

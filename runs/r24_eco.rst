@@ -4,9 +4,9 @@ R24: the band number as an ECO on the routed top of release 1.1
 Release 1.2 puts a 4-bit band number into every result packet (interface,
 section Band number). The RTL and constraints of release 1.1 stay frozen, so
 we made the change as a functional ECO on the top's routed database. The base
-was built from a clean build folder at the commits of this work and repeated
-the checksums of R18 for all 16 files that both sign-offs read
-(``make check-checksums``). The partition and its views are the base's.
+in the working build repeated the checksums of R18 for all 16 files that both
+sign-offs read (``make check-checksums``), and R25 built it again from a clean
+checkout with the same checksums. The partition and its views are the base's.
 
 The patch
 ---------

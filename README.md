@@ -15,61 +15,70 @@ partitions.
 stations 0 to 3 above the spine (R0), 4 to 7 below (MX), M8 and M9 power
 straps over all. Drawn from the final DEF by `make picture-final-core`.*
 
-Release 1.1 is signed off in one run. One `make signoff` from a clean
-checkout at the release commit 714c69a (run R18) built both levels to GDS and
-gave `SIGNOFF PASS` on the partition (28 checks, with the lock check not
-applicable in that clone) and on the top with its eight partitions (30
-checks), and every project script passed: flat timing with
-boundary skew, the port budget table, both scan flushes, random starts, the
-reset runs and the targets. `signoff run --release` then passed at both
-levels on the same build (29 and 30 checks), and `make handoff` read its
-views back within 0.1 ps of sign-off. The power goals of the specification
-are met: 13.61 mW a partition against 15.0, and 112.2 mW for the core
-against 125.0. `signoff/pending` holds no row.
+Release 1.2 adds a 4-bit band number to every result packet, set by the
+configuration packet, so that a receiver of the sixteen cores' merged result
+streams can tell which sub-band a packet came from (interface, section Band
+number). The RTL and constraints of release 1.1 stay frozen. The change is
+`eco/rtl.patch`, applied by make to a copy of the project, and a functional
+ECO on the routed top of release 1.1 (`eco/core_eco.tcl`): 84 new cells in free
+sites next to the logic they join, 24 new scan flops on chains 33 and 34, 12
+base cells removed, none moved, and the partition unchanged. The base has no
+spare cells, so the change could not be made in metal alone.
+
+Release 1.2 is not signed off clean. One `make signoff` from a clean checkout
+(run R25) rebuilt both levels of the base with release 1.1's checksums, applied
+the ECO with the checksums of R24, and gave `SIGNOFF PASS` on the partition and
+`SIGNOFF OPEN` on the ECO top. The top passes 24 checks, among them frozen,
+equivalence with the patched RTL, timing, DRC, LVS and the levels check. Its
+open items are listed in `signoff/pending` and have two causes. The locked
+testbench cases fill the new band bits at random, so every check that runs them
+fails. The router also moved 46 nets that the ECO had not changed. The same
+twelve runs written again by the patched model pass every function, power and
+IR check at the same bars. `signoff run --release` passes on the partition
+and fails on the ECO top exactly on those open items. `make handoff` takes the
+top's views from the ECO's layout and reads them back within 0.1 ps of
+sign-off.
+The part of the spine that the ECO changed is drawn in
+`doc/images/xf_core_eco.png` (113 x 28 um, new cells in red; run R24, from the
+ECO's final DEF by `make eco-picture`).
 
 ## Targets and measured results
 
-Figures are from run R18, `make signoff` at commit 714c69a, unless a row names
-another run (records in `runs/`, sign-off excerpts in `runs/signoff_*.txt`, flat
-timing reports and the budget table in `runs/flat/`). The same layouts were built
-again from clean checkouts in runs R20 (714c69a, on a new machine), R21 (695f382)
-and R22 (c86da84). Each passed both levels and every step with R18's figures and
-with the same checksums of every file that the sign-off reads
-(`runs/checksums.txt`). The figures that the sign-off logs do not show are in
-`runs/signoff_figures.txt`, from R20.
-
-Commits after 714c69a change no RTL, constraint or sign-off file. In the layout
-scripts they change only a comment (c86da84, built in R22). They mend and extend
-the unit benches (a8bbc91, bb7f7ac, 525f6c1, 16d42c6) and add them to CI, add
-property runs for two mutants (029ea5b, a0d3896, in CI from 0105c18) and a fan-out
-check beside them (91d5c0f), add unit-bench tests at the interface's edges, each
-shown failing on a faulty copy that passed the locked testbench (b269bc6, 9df9967,
-cd91850, 6493cbc, 292fe22) and directed cases on the locked testbench (5fa2b3f), correct the interface specification where it gave commit points wrongly
-or left out what a testbench needs (0182bbf to ae06b45, R23), build the benches and scan
-flushes with the simulator's own command (635d46c, 007230d), and add checksum and
-figure records, run records and notes.
+Figures are from run R25, `make signoff` from a clean checkout for release 1.2
+(at 8f60b00, with the stand-in run again at 02bf9aa), unless a row names
+another run (records in `runs/`, sign-off excerpts in `runs/signoff_*.txt`,
+flat timing reports and the budget table of the ECO's layout in
+`runs/flat_eco/`, release 1.1's in `runs/flat/`). The partition's figures are
+release 1.1's: R25 built
+both levels of the base again with the checksums of R18 (`runs/checksums.txt`),
+applied the ECO with the checksums of R24 (`runs/checksums_eco.txt`), and
+signed off the partition and the ECO top. Where the ECO top's sign-off cannot
+measure a figure because the locked cases fail (power, IR drop, throughput),
+the row gives the stand-in's figure, measured on the same twelve runs written
+again by the patched model (`make eco-standin`). Release 1.1's figures are
+those of R18 and its rebuilds R20 to R22, whose record is `runs/signoff_figures.txt`.
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
 | 941 ps, setup at SS, 30 ps uncertainty, 5% OCV | partition +28.2 ps, top +62.7 ps (partition views), flat +22.7 ps | sign-off, flat timing |
-| Hold at SS and FF, 8 ps uncertainty | partition +3.2 ps, top +5.8 ps, flat +5.2 ps | sign-off, flat timing |
+| Hold at SS and FF, 8 ps uncertainty | partition +3.2 ps, top +5.7 ps (+5.8 in 1.1), flat +5.2 ps | sign-off, flat timing |
 | Scan shift at 100 MHz | met at both levels and flat (+5.6 ns flat setup at SS) | sign-off, flat timing |
-| Flat timing clean in func and shift, SS and FF | clean in all four sessions | `make flat-core` |
-| Registers across a partition boundary within 30 ps | 22.0 ps at SS, 17.5 ps at FF | `make flat-core` |
-| Partition port budgets in all eight placements | every share within budget, in every group | `make budget-table` |
-| Workload power at TT: partition at most 15 mW, core at most 125 mW | 13.61 mW a partition, 112.2 mW the core (SRAM power an estimate) | sign-off |
-| Partition about 26,000 cells, top about 13,000 | 24,542 and 11,745 synthesized; 26,085 and 14,970 in the final netlists, 223,650 in all | sign-off, figures of R20 |
+| Flat timing clean in func and shift, SS and FF | clean in all four sessions | `make eco-flat` |
+| Registers across a partition boundary within 30 ps | 22.0 ps at SS, 17.4 ps at FF | `make eco-flat` |
+| Partition port budgets in all eight placements | every share within budget, in every group | `make eco-budget-table` |
+| Workload power at TT: partition at most 15 mW, core at most 125 mW | 13.61 mW a partition, 112.3 mW the core (SRAM power an estimate) | sign-off, the core from the stand-in |
+| Partition about 26,000 cells, top about 13,000 | 24,542 and 11,830 synthesized; 26,085 and 15,042 in the final netlists, 223,722 in all | sign-off |
 | Lags per chain 12 to 18 | 16 | plan |
-| Throughput 640 lag products per cycle | 640, from the packets of the workload run | sign-off goals |
+| Throughput 640 lag products per cycle | 640, from the packets of the workload run | sign-off goals, the core from the stand-in |
 | Outline frozen: partition at most 10,280 um2, top at most 99,000 um2 | 10,279 um2 (66.096 x 155.52 um), 98,997 um2 (290.304 x 341.01 um) | sign-off goals |
 | Partition 56% starting utilization, about 1:2.5 | 55.75%, 1:2.35 (grid-limited) | `make targets` (R20) |
 | Channels at most 10 um | 6.048 um channels, 3.888 um end strips | `make targets` (R20) |
 | SLVT at most 25% of cells | 0% at both levels | `make targets` (R20) |
 | Broadcast and frame strobe equal, at most 5 cycles | broadcast 3 stages and strobe 2 to every partition, traced in the netlists | `make targets` (R20) |
-| Static IR drop at most 3% per rail (0.75% + 2.25%) | partition 0.18%, top 1.06%; 1.25% with each level's worst rail added, 1.24% on VSS rail by rail | sign-off, `make targets` (R20) |
+| Static IR drop at most 3% per rail (0.75% + 2.25%) | partition 0.18%, top 1.07%; 1.25% with each level's worst rail added | sign-off, the top from the stand-in |
 | Clock gating throughout | both SRAM clocks and 16 register groups of the partition, 26 at the top | R17 |
-| Scan chains | 4 per partition, 36 at the top, every flop flushed in simulation through both levels' final netlists | `make scan-shift-station`, `make scan-shift-core` |
-| Hold buffers (closure) | 475 in the partition, 190 in the top | R17, counted again on R20 |
+| Scan chains | 4 per partition, 36 at the top, every flop flushed in simulation through both levels' final netlists | `make scan-shift-station`, `make eco-scan-shift` |
+| Hold buffers (closure) | 475 in the partition, 190 in the top, none added by the ECO | R17, R20, R24 |
 
 ## Releases
 
@@ -77,6 +86,20 @@ figure records, run records and notes.
 | --- | --- | --- | --- | --- | --- | --- |
 | 1.0 | 78d08e6 | R15 | 19.28 mW | 157.6 mW | +21.1 / +76.3 / +13.0 ps | +4.3 / +6.0 / +6.9 ps |
 | 1.1 | 714c69a | R18 | 13.61 mW | 112.2 mW | +28.2 / +62.7 / +22.7 ps | +3.2 / +5.8 / +5.2 ps |
+| 1.2 | 02bf9aa (base 714c69a plus the band number ECO) | R25 | 13.61 mW | 112.3 mW (stand-in) | +28.2 / +62.7 / +22.7 ps | +3.2 / +5.7 / +5.2 ps |
+
+Release 1.2 is release 1.1's base with the band number ECO. The RTL patch and
+the test patch (the reference model with the band, its tests, and the unit
+benches' new ports) live in `eco/` and are applied to a copy under `build/`,
+since the RTL, constraints, testbench and cases of release 1.1 are locked. One
+`make signoff` from a clean checkout (run R25, at 8f60b00) gave `SIGNOFF PASS`
+on the partition and `SIGNOFF OPEN` on the ECO top, and every project step
+passed but the stand-in's. That step failed on its own recipe, which kept
+pending rows under which nothing failed, while all of its checks passed.
+Commit 02bf9aa mends only that recipe, and the stand-in then passed on the same
+build. Release 1.2 is named by 02bf9aa. The layouts of releases 1.1 and 1.0 were
+built again from their commits in fresh clones with their recorded checksums
+(R26, R27, layout only).
 
 Release 1.0 was signed off by one `make signoff` from a clean checkout at
 78d08e6 and `signoff run --release` at both levels on that build (R15); its
@@ -97,23 +120,47 @@ describes it (R23, DR-37 to DR-41).
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`, DR-1 to DR-42) and the integration notes
-(`doc/integration.rst`, `doc/pin_plan.rst`); the reference model and its twelve
-generated bench cases, which are locked together with the testbench; the RTL
-at 16 lags, with the clock-gating changes of release 1.1 listed in the plan's
-RTL freeze section; the testbench's twelve runs, which pass on the RTL, from
-random and all-ones starts and on both levels' netlists; mutant bars and 100%
-line and branch coverage at both levels (six points of two gated load
-conditions left out, with reasons; R20); both levels routed to GDS and signed off
-at one commit, with the power goals met; flat timing; the port budget table;
-the scan shift simulation of both levels; the four-state reset run on the RTL
-and both synthesized netlists; the target checks; the hand-off views and their
-read-back.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, with the band
+number of release 1.2), the review table (`doc/design_review.rst`, DR-1 to
+DR-48) and the integration notes (`doc/integration.rst`, `doc/pin_plan.rst`);
+the reference model and its twelve generated bench cases, which are locked
+together with the testbench; the RTL of release 1.1 at 16 lags, with the
+clock-gating changes listed in the plan's RTL freeze section, and the band
+number patch of release 1.2; the testbench's twelve runs, which pass on the
+RTL of release 1.1, from random and all-ones starts and on both levels'
+netlists; mutant bars and 100% line and branch coverage at both levels (six
+points of two gated load conditions left out, with reasons; R20); both levels
+of the base routed to GDS and signed off at one commit, with the power goals
+met; the ECO of release 1.2 on the base's routed top, proved equal to the
+patched RTL, with flat timing, the port budget table, the scan flush, the
+four-state reset runs, the band tests and the target checks; the hand-off
+views and their read-back.
 
-Open: nothing in `signoff/pending`.
+Open, each a row of `signoff/pending` with its figure and cause:
+
+- The ECO top's sign-off cannot pass its bench. The locked cases fill the
+  reserved bits 19:16 of every configuration header at random, and release 1.2
+  reports those bits as the band where the locked expectation holds 0 (DR-47).
+  All twelve cases fail at their first chain header, and so do the checks that
+  run them: coverage, mutants, gate-level simulation, power, IR drop, and the
+  throughput and power goals. The same twelve runs written again by the
+  patched model keep the locked commands and stimulus byte for byte, differ
+  only in the band fields, and pass every one of those checks at the same bars
+  (`make eco-cases`, `make eco-standin`).
+- The router moved short segments of 46 nets that the ECO did not change, so
+  the ECO routes 201 nets against its goal of 155 (DR-48, R24).
 
 Weak points, each with its record in `runs/`:
+
+- Release 1.2's locked testbench runs only on cases that the patched model
+  wrote again, so its function is judged on the locked commands and stimulus
+  with the band fields that the patched model expects, not on the locked
+  expectations (R24, DR-47).
+- The band registers have no reset. No port shows a band before the first
+  configuration after a reset, but a scan unload does, and no test looks at it
+  (DR-46).
+- The ECO's hold at the top's sign-off is +5.7 ps, 0.18 ps below release 1.1,
+  because its flops load nine clock leaves of the base's tree (R24).
 
 - The workload integrates in only 59% of its cycles. Over its integrations
   alone the partition draws 17.95 mW, above the plan's 15 mW, and gating
@@ -122,8 +169,8 @@ Weak points, each with its record in `runs/`:
 - The saving at the SRAMs (5.0 mW a partition) comes from a model that
   charges every clock edge; a compiled SRAM draws most of its power on
   accesses, so the saving is an estimate and likely smaller in silicon (R17).
-- Hold margins are thin: +3.2 ps in the partition and +5.8 ps at the top
-  at sign-off, +5.2 ps flat (R17, R18).
+- Hold margins are thin: +3.2 ps in the partition and +5.7 ps at the top
+  at sign-off (+5.8 ps in release 1.1), +5.2 ps flat (R17, R18, R25).
 - The top's closest setup path is in `model_engine`: `sum_high_q` at +62.7 ps
   at SS, with the `g_pending` clock-gate enables next at +79.8 ps (R18). Over the
   layouts of the closure series before release 1.0 it moved between +6 and
@@ -163,9 +210,15 @@ everything that names them lives in `tools/`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, case check, unit benches, directed cases, property runs, bench, coverage and mutants at both levels, partition flow with its checks, equivalence, early sign-off |
-| `make signoff` | both levels from a clean checkout to GDS, both whole sign-offs, flat timing with boundary skew, the port budget table, both scan flushes, random starts, reset runs and targets; summary in `build/signoff_all/summary.txt` |
-| `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, and SDC for each mode and corner that loads without the sign-off tool), a manifest, and their read-back against sign-off |
+| `make ci` | the test command: model tests, case check, unit benches, directed cases, property runs, bench, coverage and mutants at both levels, partition flow with its checks, equivalence, early sign-off, and the band tests on the patched copy |
+| `make signoff` | release 1.2 from a clean checkout: both levels of the base to GDS and their checksums, the ECO and its checksums, the partition's and the ECO top's whole sign-offs, the ECO's equivalence, flat timing with boundary skew, new paths, the port budget table, both scan flushes, reset runs, the band tests, the stand-in and the targets; summary in `build/signoff_all/summary.txt` |
+| `make eco-copy`, `make eco-synth` | the project copied to `build/eco/project` with `eco/rtl.patch` and `eco/tests.patch` applied, and the patched RTL synthesized as the base was |
+| `make eco-layout`, `make eco-flat`, `make eco-paths`, `make eco-equiv` | the ECO on the base's routed top (a layout variant `eco`, with its final report and GDS), flat timing of it, timing of the paths that it made, and its proof against the patched RTL |
+| `make eco-budget-table`, `make eco-scan-shift`, `make eco-reset-xcheck`, `make eco-picture` | the port budget table, the scan flush and the four-state reset runs on the ECO's layout, and the picture of the region it changed |
+| `make eco-model-test`, `make eco-unit`, `make eco-cases`, `make eco-directed` | the band tests in the patched copy: model tests, unit benches, the twelve runs written again by the patched model, and the band cases with their faulty copies (`eco/tests/README.rst`) |
+| `make eco-standin` | the ECO top's function, power and IR checks on the regenerated runs, which stand in for the locked cases |
+| `make check-checksums-eco` | a rebuild of the ECO compared with `runs/checksums_eco.txt` |
+| `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, and SDC for each mode and corner that loads without the sign-off tool), the top's from the ECO's layout (`HANDOFF_CORE_VARIANT=base` gives release 1.1's), a manifest, and their read-back against sign-off |
 | `make bench`, `make bench-starts` | the twelve testbench runs on the RTL, from reset and from random and all-ones states |
 | `make reset-xcheck` | four-state runs on the RTL and both synthesized netlists: no control unknown after reset |
 | `make cases` | write `tests/cases/` again from the reference model |
@@ -192,6 +245,7 @@ first run. Nothing in `build/` is committed.
 | `tb/`, `tests/` | top-level testbench, generated cases, unit benches, property runs, model tests |
 | `constraints/` | SDC for each level and mode |
 | `flow/`, `scripts/` | floorplan, layout scripts and the project's own checks |
-| `signoff/`, `design.json`, `designs/` | sign-off configuration, locked limits and open items |
+| `signoff/`, `design.json`, `designs/` | sign-off configuration (`xf_core_eco.toml` for the ECO top), locked limits and open items |
+| `eco/` | release 1.2: the RTL and test patches, the ECO stage and its layout variant, the ECO's checks and the band tests |
 | `runs/` | run table, records, sign-off excerpts and flat timing reports |
 | `tools/` | tool-specific scripts, versions and log excerpts |
