@@ -144,9 +144,10 @@ Second review
      - A fetch running when the banks swap returns half of one integration
        under the header of another, or waits forever.
      - high
-     - No fetch starts in the 128 cycles before a swap, which are free of
-       drains, so a started fetch finishes. The packets not yet fetched are
-       dropped and counted.
+     - No fetch starts after the readout cut-off (interface, When requests
+       meet), and the cycles from there to the swap are free of drains, so a
+       started fetch finishes. The packets not yet fetched are dropped and
+       counted.
      - ``test=overrun``: back-pressure across the swap; packets whole and
        counted.
    * - DR-14

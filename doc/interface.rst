@@ -339,7 +339,7 @@ which holds the integration that ended there. The banks change at every
 ``frm_swap``, also at one that starts an integration after a stop, so a fetch
 after such a swap returns the older contents of a bank that no integration has
 filled since. The top never fetches then, since it drops what is left of a
-readout 128 cycles before the next ``frm_swap``.
+readout at its cut-off (When requests meet, "Readout and the next bank swap").
 Each word comes with one cycle of ``rd_valid``, in address order, with idle
 cycles between words wherever the drain holds the SRAM port. The top issues a
 new fetch only after the last word of the previous one. A fetch that arrives
@@ -377,9 +377,10 @@ in the first cycle of ``rst_n`` low is lost with its packet. A result beat offer
 
 ``cmd_tready`` rises in cycle R+4, and that cycle is also the first in which a command beat is accepted and
 a frame mark is seen. Reset leaves the frame counter unaligned, the frame
-number at -1 (all ones), every model and shadow register at its default, the
-status packet's event counts at 0 and the correlator stopped. The delay lines
-start writing with the first sample after reset.
+number at -1 (all ones), every model and shadow register at its default, no
+pending model or configuration packet, the status packet's event counts at 0
+and the correlator stopped. The delay lines start writing with the first
+sample after reset.
 
 A reset in mid-packet abandons a result packet without ``res_tlast``. The
 receiver sees the words sent so far, then ``res_tvalid`` low for the rest of
@@ -396,7 +397,8 @@ sending at the time of the reset is never decoded as a new command.
 Frame marks
 -----------
 
-The first frame mark after reset aligns the frame counter: it starts frame 0.
+Every cycle in which ``lane_frame`` is high is a mark. The first frame mark
+after reset aligns the frame counter: it starts frame 0.
 The counter then runs freely, and frame F+1 starts 4,096 cycles after frame
 F. A mark is on schedule when it comes at frame phase 0. A mark at any other
 phase, and a phase 0 without a mark, is counted as off schedule once the
@@ -409,8 +411,12 @@ model packets are kept; one whose frame starts before the engine has read it
 is dropped as late. While an
 integration runs, or once a start has been decided, marks are never acted on.
 A mark in phase 3,968 itself still realigns a stopped counter. A realignment
-does not stop an engine pass under way, so the frame it starts may run with
-mixed model values, and no integration can include it.
+does not stop an engine pass under way. The frame that the mark starts takes
+each partition register from its shadow at the register's commit phase, so a
+register that the pass writes later keeps the cut frame's value for that
+frame, and an integration that starts at the next frame takes its first own
+samples from it. The engine reads again at phase 64 of the frame that the mark
+starts.
 
 When requests meet
 ------------------
@@ -423,7 +429,11 @@ Model packet and the engine's step              A model packet for frame F is ta
                                                 phase 64 of frame F-1 and writes frame F's values in
                                                 phases 64 to 1,087. Later packets for F are late.
 Two model packets for one station               The later one replaces a pending one that the
-                                                engine has not yet read. No count.
+                                                engine has not yet read. No count. The read at
+                                                phase 64 takes the packet that was pending before
+                                                that cycle: one whose last beat is accepted at
+                                                phase 63 or earlier replaces it, and one accepted
+                                                at phase 64 stays pending behind it.
 Configuration packet and a boundary             A packet for the integration that starts at S(F) is
                                                 taken if its last beat is accepted before S(F-1).
                                                 The top writes the partitions' shadows in phases
@@ -455,11 +465,11 @@ Start and the frame schedule                    A pending configuration packet w
                                                 at that boundary.
 Packetizer fetch and the drain                  The drain has the SRAM port. A fetch waits for free
                                                 cycles and never splits a drain.
-Readout and the next bank swap                  No fetch starts in the 128 cycles before a
-                                                ``frm_swap``. At that point every packet of the
-                                                readout not yet fetched is dropped and counted. A
-                                                fetch already started finishes, and its packet is
-                                                sent whole.
+Readout and the next bank swap                  A chain packet is fetched and sent whole if the
+                                                packet before it (for the first, the previous
+                                                readout's status packet) has gone out by phase
+                                                3,968 of the frame before the swap. The rest are
+                                                dropped and counted.
 Result back-pressure and the packet buffer      The packetizer holds one packet. It fetches the next
                                                 only when the held packet has gone out.
 Band change and a readout in flight             Every chain packet of a readout, one held by
@@ -511,7 +521,7 @@ Frame mark off schedule, or missing             Counted. Realigns the counter on
 Integer delay outside 320 to 7,935              The engine clamps it to the range for that frame and
                                                 counts one clamped station-frame. The model state
                                                 keeps its unclamped value.
-Readout overrun                                 Packets not yet fetched 128 cycles before the swap
-                                                that reuses the bank are dropped whole and counted
-                                                in the integration's status packet.
+Readout overrun                                 Chain packets past the cut-off (When requests meet,
+                                                "Readout and the next bank swap") are dropped whole
+                                                and counted in the integration's status packet.
 =============================================== ==================================================

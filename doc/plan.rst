@@ -210,18 +210,19 @@ Readout
 ~~~~~~~
 
 The readout of integration I starts at its last boundary, and its first fetch
-reaches the partitions at phase 32 or later. A readout ends when its last fetch
-has returned, or at the cut-off if no fetch is in flight. The packetizer
+reaches the partitions at phase 32 or later. A readout ends when its last
+fetch has returned, or at the cut-off if no fetch is in flight. The packetizer
 fetches each chain's ``LAGS`` words, holds the whole packet, and sends it. The
 partitions hold fetches until the final drain of the bank has written, about
-200 cycles after the boundary. The readout ends when all 40 chain packets
-have been sent or dropped, and its status packet follows. The first chain
-packet's header is offered on ``res_tvalid`` no later than 400 cycles after
-the boundary, and with ``res_tready`` high the whole readout, status packet
-included, is sent within 3,000 cycles of the boundary, so it completes within
-the shortest integration. A readout that is still running 128 cycles before the
-next ``frm_swap`` is cut off there (see the interface's Errors section). While
-a held packet waits for ``res_tready``, no later fetch starts. A readout whose
+200 cycles after the boundary. The readout ends when all 40 chain packets have
+been sent or dropped, and its status packet follows. The first chain packet's
+header is offered on ``res_tvalid`` no later than 400 cycles after the
+boundary if the previous readout has been sent by then, and with
+``res_tready`` high the whole readout, status packet included, is sent within
+3,000 cycles of the boundary, so it completes within the shortest integration.
+A readout that is still running at the next swap's cut-off (interface, When
+requests meet, "Readout and the next bank swap") is cut off there. While a
+held packet waits for ``res_tready``, no later fetch starts. A readout whose
 cut-off passes meanwhile is dropped whole and reported in the same status
 packet as the held one. Once ``res_tready`` rises, the rest and the status
 packet follow within 3,000 cycles.
@@ -244,7 +245,7 @@ every 512      pre-accumulator dump at the chains
 dump + 200     drain of that dump complete
 3,904          partitions fetch the delay-line words for the next frame's delay
 3,968          start decision; readout cut-off if the next frame start is a
-               swap; no fetch starts after it
+               swap (interface, When requests meet)
 4,095          last cycle of the frame
 ============== =============================================================
 
@@ -289,8 +290,8 @@ exactly 4,096 cycles earlier. After an irregular frame start, the delay line
 runs that frame with the delay it last fetched, and its first 96 samples or
 so are undefined. An integration needs regular frames from its start on, and
 own samples from the last d <= 40 cycles of the frame before, which are
-defined in either case, because the start rule needs a model loaded after the
-last realignment.
+defined in either case and follow the values committed for that frame
+(interface, Frame marks).
 
 Pipeline
 ~~~~~~~~
