@@ -112,6 +112,12 @@ R31) gave `SIGNOFF PASS` on the partition and `SIGNOFF OPEN` on the ECO top
 with every project step passing, then `signoff run --release` at both levels
 and `make handoff` with its read-back on the same build. Release 1.2.1 is named
 by b9efb07.
+Since b9efb07 only documents and run records have changed. The interface
+specification and the plan at b9efb07 leave open, or state twice, seven cases:
+a model packet meeting the engine's read, a frame mark longer than one cycle,
+the engine's read and the register values after a realignment, pending packets
+across a reset, the condition on the 400-cycle bound and the exact readout
+cut-off. The current commit states what the unchanged RTL does in each.
 
 Release 1.0 was signed off by one `make signoff` from a clean checkout at
 78d08e6 and `signoff run --release` at both levels on that build (R15); its
